@@ -1,0 +1,272 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``bshe``, fully enough to write a testbench
+from. The encoding rules behind the output bits are in the specification, section Encoding.
+
+Ports
+-----
+
+``LANES`` (default 8, accepted 4 to 12) is the only parameter. It sets the number of block types
+searched and has no effect on the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 952 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``cfg_phase``
+     - in
+     - 1
+     - ``clk``
+     - high in the ``clk`` cycle that ends at a rising edge of the chip's AXI4-Lite clock
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - input entry in bits 38:0, bits 63:39 are reserved and ignored
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - in, out, in
+     - 1
+     - ``clk``
+     - AXI4-Stream handshake, ``tlast`` on the last entry of a meta-block
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - output bits, first bit in bit 0
+   * - ``m_axis_tkeep``
+     - out
+     - 8
+     - ``clk``
+     - bytes that hold valid bits
+   * - ``m_axis_tuser``
+     - out
+     - 7
+     - ``clk``
+     - number of valid bits in the word (1 to 64)
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - out, in, out
+     - 1
+     - ``clk``
+     - AXI4-Stream handshake, ``tlast`` on the last word of a meta-block
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - ``cfg_clk``
+     - AXI4-Lite reset, synchronous, active low
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
+     - 
+     - address 8, data 32, strobe 4, response 2
+     - ``cfg_clk``
+     - AXI4-Lite slave, no ``prot`` signals
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, both low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - ``clk``
+     - scan chains (``scan_out`` is low before scan insertion)
+
+Input entries
+-------------
+
+Every transfer on ``s_axis`` carries one 39-bit entry in ``s_axis_tdata[38:0]``. Bit 38 tells a literal
+from a command, and a command takes two consecutive entries, A then B. A command's two entries come ahead
+of the literals that it inserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Bits 38:37
+     - Fields
+   * - Literal
+     - ``0x``
+     - byte in 7:0, context (0 to 63) in 13:8, bits 37:14 ignored
+   * - Command A
+     - ``10``
+     - insert-and-copy symbol (0 to 703) in 9:0, insert extra bits in 21:10, copy extra bits in 31:22,
+       final flag in 32, bits 36:33 ignored
+   * - Command B
+     - ``11``
+     - distance symbol (0 to 63) in 5:0, distance extra bits in 29:6, bits 36:30 ignored
+
+Extra bits are given right-aligned. Only as many bits as the symbol's code calls for are written, so
+higher bits are ignored. The distance symbol follows RFC 7932 with NPOSTFIX = 0 and NDIRECT = 0.
+
+The match finder keeps to these rules, which the block does not check:
+
+- a command's insert length equals the number of literal entries that follow its B entry, up to the next
+  A entry or the end of the meta-block;
+- the insert length is at most 2,047 (insert codes up to 20) and the copy length at most 2,117 (copy codes
+  up to 22), since the extra-bit fields are 12 and 10 bits wide;
+- a command whose insert-and-copy symbol is below 128 has distance symbol 0 in its B entry;
+- the meta-block starts with a command, and its uncompressed length (MLEN, below) is at most 16 MiB;
+- the literal contexts are computed with the context mode that ``CONTEXT_MODE`` holds when the
+  meta-block starts.
+
+The final flag marks an insert-only command. Its copy is not counted in MLEN and no distance is written
+for it, because the decoder stops once MLEN bytes are produced. It may only be set on the meta-block's
+last command.
+
+A meta-block holds 1 to 2,048 entries. Its MLEN is the number of literal entries plus the copy length of
+every command without the final flag.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+The block checks three cases. Each one increments ``ERROR_COUNT`` once for the meta-block, and the
+meta-block is still encoded as described.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the block does
+   * - 2,049th entry without ``tlast``
+     - The meta-block ends at entry 2,048, and the rest up to and including ``tlast`` is accepted and
+       dropped.
+   * - Last kept entry is a command A (a command cut by ``tlast`` or by the 2,048 limit)
+     - That A entry is dropped from the meta-block.
+   * - A command A follows a command whose final flag is set
+     - The flag of the earlier command is ignored (its copy and distance are written).
+
+Output stream
+-------------
+
+Each meta-block is written as a sequence of 64-bit words, first bit in ``m_axis_tdata[0]``, which is the
+bit order of RFC 7932 for a little-endian byte stream. A meta-block starts a new word, and its last word
+carries ``tlast``. ``tuser`` gives the valid bits of a word (64 except in the last word) and ``tkeep``
+has one bit set for each byte that holds valid bits. Invalid bits are zero. The chip joins meta-blocks at
+bit level and adds the stream header.
+
+Meta-blocks leave in the order in which they arrived. The block never drops ``tvalid`` or changes a word
+while ``tready`` is low.
+
+Registers
+---------
+
+Registers are 32 bits at byte addresses. A read or write at an unmapped or unaligned address gets
+SLVERR, and a write there changes nothing. ``wstrb`` selects the bytes written. Bits not listed read as
+zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``LIT_SWITCH_COST``
+     - RW
+     - 0x1C0
+     - 11:0 literal block-switch cost in 1/16 bits
+   * - 0x04
+     - ``CMD_SWITCH_COST``
+     - RW
+     - 0x0D8
+     - 11:0 command block-switch cost in 1/16 bits
+   * - 0x08
+     - ``CONTEXT_MAP_LO``
+     - RW
+     - 0
+     - bit c gives the tree (0 or 1) of literal context c, c = 0 to 31
+   * - 0x0C
+     - ``CONTEXT_MAP_HI``
+     - RW
+     - 0
+     - bit c gives the tree of literal context 32 + c
+   * - 0x10
+     - ``CONTEXT_MODE``
+     - RW
+     - 0
+     - 1:0 context mode written for every literal block type (0 LSB6, 1 MSB6, 2 UTF8, 3 signed)
+   * - 0x14
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 busy (a meta-block is being encoded), 1 the fill buffer holds entries, 31:16 meta-blocks written
+       (wraps)
+   * - 0x18
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - 15:0 malformed meta-blocks (saturates)
+
+``STATUS`` and ``ERROR_COUNT`` are cleared by ``rst_n``. The other registers are cleared by
+``s_axil_aresetn``.
+
+Access rules
+~~~~~~~~~~~~
+
+The interface takes one write and one read at a time. A write is accepted when both ``awvalid`` and
+``wvalid`` are high, and ``awready`` and ``wready`` rise together for one cycle. The response follows in
+the next cycle at the earliest and is held until ``bready``. A read is accepted in the same way, and
+``rdata`` is held until ``rready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Write and read of the same register accepted in the same ``cfg_clk`` cycle
+     - The read returns the value from before the write.
+   * - Write of a configuration register while a meta-block starts
+     - The order is free: the meta-block uses the old or the new value. A write whose response arrived
+       before the meta-block's first entry was accepted is always used.
+   * - Write while a meta-block is being encoded
+     - The meta-block keeps the snapshot that it took at its start. The write is used from the next
+       meta-block.
+
+Resets
+------
+
+Both resets are synchronous and active low. Neither touches the ``cfg_clk`` divider, so ``cfg_clk``
+keeps running and keeps its phase through either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - Ports held
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - The input buffers, every phase of the encoder, the output stream, ``STATUS`` and ``ERROR_COUNT``.
+       A meta-block in progress is lost, and output words not yet taken are dropped.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first cycle in which ``rst_n`` is seen
+       low until 2 cycles after it is seen high.
+   * - ``s_axil_aresetn``
+     - 3 ``cfg_clk`` cycles
+     - The AXI4-Lite state and the configuration registers. A meta-block in progress keeps its snapshot.
+     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low while it is low and in
+       the first ``cfg_clk`` cycle after.
+
+The first transfer after a reset may start in the first cycle in which the port's ``ready`` is high.
+
+Clock phase
+-----------
+
+``cfg_phase`` is timed against ``clk`` with the budget of the other inputs (380 ps). The block registers
+it and opens the ``cfg_clk`` gate in the next cycle, so that ``cfg_clk`` rises on the ``clk`` edge at
+which the chip's AXI4-Lite clock rises. In scan shift the gate is held open.

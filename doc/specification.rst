@@ -1,0 +1,314 @@
+Linville-BSHE specification
+==========================
+
+Linville-BSHE is one slice of the web-content compression accelerator. It takes the literals and
+commands that its match finder produces for one RFC 7932 (Brotli) meta-block, splits the literal and
+command streams into at most ``LANES`` block types, builds the prefix codes of every type, and writes the
+compressed meta-block. The chip has 16 slices. Each is implemented flat on ASAP7 at 1.05 GHz as the level
+``bshe``.
+
+The ports, registers and resets are given in the interface page. This page gives the encoding, which the
+reference model (``model/``) implements bit for bit, and the design that carries it out.
+
+Data flow
+---------
+
+Entries arrive on ``s_axis`` and fill one of two 2048x39 entry buffers while the other buffer is encoded.
+When ``tlast`` arrives and the encoder is idle, the buffers swap and the encoder takes a snapshot of the
+configuration registers. A meta-block is then encoded in these phases, one meta-block at a time, because
+the lane, switch and distance memories serve every phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+   * - Clear
+     - Every lane memory and the distance memory are written with zeros.
+   * - Seed
+     - The buffer is read once. Entries of segment k are counted into lane k, bank 0, and explicit
+       distances into the distance memory.
+   * - Pass 1 and pass 2
+     - A forward walk computes path costs and writes switch bits and the best type of each position to
+       the switch memory. A reverse walk assigns each position its type and recounts the entry into its
+       type's lane. Pass 1 reads costs from bank 0 and recounts into bank 1, pass 2 reads bank 1 and
+       recounts into bank 0. Pass 2 also writes block records and counts the block-switch symbols.
+   * - Trees
+     - Each lane builds its two literal trees and its command tree from bank 0. The aux tree builder
+       builds the block-type and block-count trees of both categories and the distance tree.
+   * - Header
+     - The header writer writes the meta-block header.
+   * - Data
+     - The emitter walks the buffer forward and writes the commands, literals, distances and block
+       switches. The packer packs the bits into 64-bit words.
+
+Literals and commands are two categories, each split into its own blocks. A literal's position is its
+entry, and a command's position is its A entry. B entries belong to no category. The distance category
+has one block type.
+
+Encoding
+--------
+
+Every step below is exact, so that the model and the RTL agree bit for bit. N is the number of entries of
+the meta-block and L is ``LANES``.
+
+Seed
+~~~~
+
+The entries are cut into L segments. The first ``N mod L`` segments hold ``ceil(N / L)`` entries and the
+rest ``floor(N / L)``, in entry order. A segment may be empty.
+
+In lane k, bank 0, every literal of segment k increments the count of its byte in tree ``t =
+context_map[context]`` and every command A increments the count of its symbol in the command tree. Each
+tree's total is the sum of its counts.
+
+The distance histogram counts the distance symbol of every command B whose distance is explicit. A
+distance is explicit when the command's insert-and-copy symbol is 128 or more and its final flag is not
+in effect.
+
+Cost
+~~~~
+
+The cost unit turns a count into a bit cost in 1/16 bits. For ``x >= 1`` let ``p = floor(log2 x)`` and
+``f = ((x << 4) >> p) & 15``. Then ``FLOG2(x) = 16 * p + FRAC[f]``, with
+
+.. code-block:: text
+
+   FRAC = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15
+
+which is ``round(16 * log2(1 + f / 16))``. For a symbol of count ``c`` in a tree of total ``T``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cost (8 bits)
+   * - ``T = 0``
+     - 255
+   * - ``T > 0, c = 0``
+     - ``FLOG2(T) + 32``
+   * - ``c > 0``
+     - ``FLOG2(T) - FLOG2(c)``
+
+A literal is costed in the tree that the context map gives for its context, and a command in the command
+tree. An empty histogram makes every symbol cost 255, so a lane whose segment was empty attracts no
+entries until a pass gives it some.
+
+Forward walk
+~~~~~~~~~~~~
+
+Each category keeps L path costs ``P[k]`` (13 bits), all zero at the start of each pass. Its switch cost
+``S`` is ``LIT_SWITCH_COST`` or ``CMD_SWITCH_COST`` from the snapshot. For each position of the
+category, in entry order:
+
+#. ``P[k] += cost_k`` for every lane k, where ``cost_k`` is the entry's cost in lane k's cost bank.
+#. ``m = min(P)``, and ``best`` is the lowest k with ``P[k] = m``.
+#. ``P[k] -= m``.
+#. If ``P[k] >= S`` then ``P[k] = S`` and switch bit k is set, else it is clear.
+
+The position's 16-bit field in the switch memory gets the switch bits in bits 11:0 (bits of absent lanes
+are zero) and ``best`` in bits 15:12. B entries write a zero field.
+
+Reverse walk
+~~~~~~~~~~~~
+
+Positions are visited from the last entry to the first. Each category keeps its current type ``cur``,
+empty at the start. At a position of the category, with field ``(best, sw)``:
+
+- if ``cur`` is empty, or switch bit ``cur`` is set, the position's type is ``best``;
+- otherwise it is ``cur``.
+
+The entry is then counted into its type's lane, in the recount bank, in the tree that the seed would use.
+
+In pass 2 the walk also finds the blocks. Each category keeps a run length ``len``. At a position whose
+type differs from a non-empty ``cur``, the position is the last of a block, and the field of that
+position is rewritten as a block record: bit 15 set, ``cur`` (the type of the following block) in bits
+14:11 and ``len - 1`` in bits 10:0. ``len`` then restarts at 1. At any other position ``len`` grows by
+one and the field is rewritten as zero. B entries keep a zero field. When the walk ends, ``cur`` and
+``len`` are the type and length of the category's first block.
+
+A category with no positions has one block type, lane 0, with empty trees.
+
+Renumbering
+~~~~~~~~~~~
+
+A decoder starts every category in type 0, so the types of each category are renumbered in the order in
+which they are first used, reading forward. The first block's lane becomes type 0, and each block record
+gives its following type the next number if it has none yet. ``NBLTYPES`` of the category is the count of
+numbers given. Lanes that are not used get no number and are not written.
+
+The block-type symbol of a switch into lane j is ``number(j) + 2``. The block-count symbol of a block of
+length n is the code of RFC 7932, section 6, whose range holds n. The block-type histogram counts one
+symbol for each block record. The block-count histogram counts the first block and one symbol for each
+block record. The reverse unit counts both during the pass 2 walk by lane and applies the numbering at the
+end.
+
+Trees
+~~~~~
+
+Every tree is built the same way from its histogram ``h`` of total ``T``, over its alphabet.
+
+- With no used symbol, or one, the tree is written as a simple prefix code with NSYM = 1 (symbol 0 when
+  none is used). Every code length is 0, and no bits are written for its symbols.
+- Otherwise the lengths start as Shannon lengths: ``len[s]`` is the smallest ``l >= 1`` with
+  ``h[s] << l >= T``. These satisfy the Kraft inequality. Then one pass over the used symbols, in the
+  tree's visiting order, shortens them greedily. With ``D = 2^15 - sum(2^(15 - len[s]))``, at each used
+  symbol ``X = D + 2^(15 - len[s])``, the new length is ``max(1, 15 - floor(log2 X))`` and ``D = X -
+  2^(15 - new length)``. ``D`` is zero after the pass, so the code is complete, and no length is over 12
+  because no total is over 2,048.
+
+The visiting order is the symbol order, except in the command tree, which is visited word by word in the
+lane memory: for s = 0 to 255, symbols s, s + 256 and s + 512 (the last for s < 192).
+
+Codes are canonical (RFC 7932, section 3.2): within a length, codes rise with the symbol number. A code is
+written most significant bit first, so it is stored bit-reversed.
+
+Tree header
+~~~~~~~~~~~
+
+A simple tree is written as ``HSKIP = 1`` (2 bits), ``NSYM - 1 = 0`` (2 bits) and its symbol in
+ALPHABET_BITS bits, as RFC 7932, section 3.4 gives.
+
+A complex tree is written as ``HSKIP = 0`` (2 bits), then the code-length code, then the code length of
+every symbol from 0 to the last used one. Repeat codes 16 and 17 are not used. The code-length code is
+built from the histogram of those written lengths (symbols 0 to 15):
+
+- with one used symbol, that symbol gets length 1 and all 18 code-length code lengths are written;
+- otherwise its lengths start as ``min(5, Shannon length)``. If their Kraft sum is over 1, every symbol 0
+  to 15 gets length 4 instead. Otherwise one greedy pass as above, in symbol order with ``2^5`` in place
+  of ``2^15``, makes the code complete. The code-length code lengths are then written in the order
+  1, 2, 3, 4, 0, 5, 17, 6, 16, 7, 8, 9, 10, 11, 12, 13, 14, 15, up to the last non-zero one.
+
+Each code-length code length v is written with the fixed code of RFC 7932, section 3.5, as the values
+0, 7, 3, 2, 1, 15 in 2, 4, 3, 2, 2, 4 bits for v = 0 to 5.
+
+Meta-block header
+~~~~~~~~~~~~~~~~~
+
+The fields, in order:
+
+#. ``ISLAST = 0``, ``MNIBBLES - 4`` (2 bits), ``MLEN - 1`` in ``4 * MNIBBLES`` bits with MNIBBLES the
+   smallest of 4, 5, 6 that holds it, ``ISUNCOMPRESSED = 0``.
+#. For literals, then commands, then distances: ``NBLTYPES - 1`` in the variable-length code of RFC 7932,
+   section 9.2 (``0``, or ``1``, then n in 3 bits and ``v - 2^n`` in n bits for ``2^n <= v < 2^(n+1)``).
+   With two or more types: the block-type tree (alphabet ``NBLTYPES + 2``), the block-count tree
+   (alphabet 26), and the first block's count (its code, then its extra bits). Distances always have one
+   type.
+#. ``NPOSTFIX = 0`` (2 bits), ``NDIRECT = 0`` (4 bits).
+#. ``CONTEXT_MODE`` (2 bits) once for every literal block type.
+#. ``NTREESL - 1`` in the variable-length code, with ``NTREESL = 2 * NBLTYPESL``, then the literal
+   context map: ``RLEMAX = 0`` (1 bit), its tree, the ``64 * NBLTYPESL`` entries, and ``IMTF = 0`` (1 bit).
+   The entry of type t and context c is ``2t + context_map[c]``. The map's tree is fixed: with
+   ``d = ceil(log2 NTREESL)``, the first ``2^d - NTREESL`` symbols have length ``d - 1`` and the rest
+   length d. It is written as a complex tree.
+#. ``NTREESD - 1 = 0`` in the variable-length code.
+#. The literal trees 0 to ``NTREESL - 1`` (tree ``2t + b`` is slot b of the lane numbered t), the
+   command trees of types 0 to ``NBLTYPESI - 1``, then the distance tree.
+
+Data
+~~~~
+
+The emitter walks the entries forward, keeping the current lane of each category, which starts at the
+first block's lane. Before the symbol of a position whose category has a pending switch, it writes the
+block-type symbol and the block-count symbol with its extra bits, and makes the switch's type current. A
+block record at a position makes a switch pending for the next position of its category.
+
+- A command A writes its insert-and-copy code from the current command lane, then the insert extra bits
+  and the copy extra bits, as many as its insert and copy codes call for.
+- A literal writes its code from the current literal lane, in the tree that the context map gives.
+- An explicit distance is held from its B entry and written, code and extra bits, after the command's
+  literals: ahead of the next command A, or at the end of the meta-block. Distance symbol d >= 16 has
+  ``1 + ((d - 16) >> 1)`` extra bits.
+
+Memories
+--------
+
+Every macro is single-port with a one-cycle read, and sits behind a wrapper. The kit ships only an empty
+stub for the 64x28, so the project models it with the kit's pin names. The kit's models and Liberty views
+of the macros are typical (0.7 V, 25 C) at every corner, so every SRAM path figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Entry buffer
+     - fakeram7_2048x39
+     - 2
+     - entries, ping-pong
+   * - Lane memory
+     - fakeram_256x128
+     - ``LANES``
+     - one type's counts, then its codes and packed code lengths
+   * - Switch memory
+     - fakeram_256x128
+     - 1
+     - 16-bit field per position, eight to a word
+   * - Distance memory
+     - fakeram7_64x28
+     - 1
+     - distance histogram, then distance codes
+
+Lane memory
+~~~~~~~~~~~
+
+Word s holds five 24-bit slots in bits 119:0: literal tree 0 symbol s, literal tree 1 symbol s, and
+command symbols s, s + 256 and s + 512 (the last only for s < 192). During the passes a slot holds two
+12-bit counts, bank 0 in bits 11:0 and bank 1 in bits 23:12. The macro has no write mask, so clearing the
+recount bank is a read and a write of each word. The forward walk gives each entry a three-cycle slot,
+in which a lane reads one word for the cost and clears one word in the other two cycles, and the walk
+lasts ``max(N, 256)`` slots, so that every word is cleared for any N.
+
+After the trees a slot holds the bit-reversed code in bits 14:0 and the length in bits 18:15. The
+remaining 33 bits of a word (bits 23:19 of each slot and bits 127:120) hold packed code lengths, eight
+4-bit lengths to a word, in the order that the header writes them: literal tree 0, literal tree 1, the
+command tree. The 152 packed words are spread so that each lands in a word that is still to be written
+when its eight lengths are known.
+
+Switch memory
+~~~~~~~~~~~~~
+
+Every position has a 16-bit field at every lane count, eight to a word, position p in word ``p >> 3`` at
+bits ``16 * (p & 7)``. 2,048 positions fill the 256 words.
+
+Cycle budget
+------------
+
+The requirement is one meta-block every 36,000 core cycles at any lane count, measured as the largest
+interval between the ends of consecutive meta-blocks with the output never stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Rate
+     - Cycles, N = 2,048
+   * - Clear
+     - 256 writes, lanes together
+     - 260
+   * - Seed
+     - 1 entry per cycle, plus one stall for each pair of distances that meet
+     - 2,200
+   * - Forward, two passes
+     - 3 cycles per entry
+     - 12,300
+   * - Reverse and recount, two passes
+     - 2 cycles per entry
+     - 8,200
+   * - Trees
+     - four passes over 256 words, lanes together
+     - 2,100
+   * - Header
+     - context map and four code lengths per cycle
+     - 4,600
+   * - Data
+     - about one entry per cycle
+     - 3,000
+   * - Phase changes and pipeline fill
+     -
+     - 400
+   * - Total
+     -
+     - 33,060
