@@ -119,12 +119,13 @@ The match finder keeps to these rules, which the block does not check:
   up to 22), since the extra-bit fields are 12 and 10 bits wide;
 - a command whose insert-and-copy symbol is below 128 has distance symbol 0 in its B entry;
 - the meta-block starts with a command, and its uncompressed length (MLEN, below) is at most 16 MiB;
+- a command with the final flag inserts at least one literal;
 - the literal contexts are computed with the context mode that ``CONTEXT_MODE`` holds when the
   meta-block starts.
 
 The final flag marks an insert-only command. Its copy is not counted in MLEN and no distance is written
-for it, because the decoder stops once MLEN bytes are produced. It may only be set on the meta-block's
-last command.
+for it, because the decoder stops once MLEN bytes are produced. The flag is in effect only on the last
+command A that the meta-block keeps.
 
 A meta-block holds 1 to 2,048 entries. Its MLEN is the number of literal entries plus the copy length of
 every command without the final flag.
@@ -132,8 +133,9 @@ every command without the final flag.
 Malformed input
 ~~~~~~~~~~~~~~~
 
-The block checks three cases. Each one increments ``ERROR_COUNT`` once for the meta-block, and the
-meta-block is still encoded as described.
+The block checks three cases. A meta-block in which any of them occurs increments ``ERROR_COUNT`` by
+one, and is still encoded as described. A meta-block left with no entries writes no output word and is
+not counted in ``STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +147,9 @@ meta-block is still encoded as described.
        dropped.
    * - Last kept entry is a command A (a command cut by ``tlast`` or by the 2,048 limit)
      - That A entry is dropped from the meta-block.
-   * - A command A follows a command whose final flag is set
-     - The flag of the earlier command is ignored (its copy and distance are written).
+   * - A kept command A follows a command whose final flag is set
+     - The flag of the earlier command is ignored (its copy and distance are written). A dropped A
+       entry cancels no flag.
 
 Output stream
 -------------
@@ -230,11 +233,11 @@ the next cycle at the earliest and is held until ``bready``. A read is accepted 
      - Outcome
    * - Write and read of the same register accepted in the same ``cfg_clk`` cycle
      - The read returns the value from before the write.
-   * - Write of a configuration register while a meta-block starts
+   * - Write of a configuration register in the cycle in which a meta-block's first entry is accepted
      - The order is free: the meta-block uses the old or the new value. A write whose response arrived
        before the meta-block's first entry was accepted is always used.
-   * - Write while a meta-block is being encoded
-     - The meta-block keeps the snapshot that it took at its start. The write is used from the next
+   * - Write after a meta-block's first entry was accepted
+     - The meta-block keeps the copy taken at its first entry. The write is used from the next
        meta-block.
 
 Resets

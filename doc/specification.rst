@@ -14,8 +14,9 @@ Data flow
 ---------
 
 Entries arrive on ``s_axis`` and fill one of two 2048x39 entry buffers while the other buffer is encoded.
-When ``tlast`` arrives and the encoder is idle, the buffers swap and the encoder takes a snapshot of the
-configuration registers. A meta-block is then encoded in these phases, one meta-block at a time, because
+The configuration registers are copied when the meta-block's first entry is accepted, and the copy
+becomes the encoder's snapshot when the buffers swap. The swap comes when ``tlast`` has arrived and the
+encoder is idle. A meta-block is then encoded in these phases, one meta-block at a time, because
 the lane, switch and distance memories serve every phase.
 
 .. list-table::
@@ -173,7 +174,8 @@ A complex tree is written as ``HSKIP = 0`` (2 bits), then the code-length code, 
 every symbol from 0 to the last used one. Repeat codes 16 and 17 are not used. The code-length code is
 built from the histogram of those written lengths (symbols 0 to 15):
 
-- with one used symbol, that symbol gets length 1 and all 18 code-length code lengths are written;
+- with one used symbol, that symbol gets length 1 and all 18 code-length code lengths are written. A
+  code of one symbol has zero bits (RFC 7932, section 3.5), so the tree's code lengths then take no bits;
 - otherwise its lengths start as ``min(5, Shannon length)``. If their Kraft sum is over 1, every symbol 0
   to 15 gets length 4 instead. Otherwise one greedy pass as above, in symbol order with ``2^5`` in place
   of ``2^15``, makes the code complete. The code-length code lengths are then written in the order

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who worked from the requirements and the plan
+alone. A second round of cases came later from a reading of the plan. Each finding below has its failing
+case, its severity, the fix that the specification now carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The ``cfg_clk`` divider's phase was set by ``rst_n``. Released on the wrong parity, AXI4-Lite
+       captured one ``clk`` period after launch, and a core reset alone stopped or moved ``cfg_clk``
+       while the bus was live.
+     - serious
+     - The phase comes in on ``cfg_phase``, is registered and enables the gate. Neither reset touches
+       the divider.
+     - Bench runs with AXI4-Lite traffic through a core reset alone. The SDC times AXI4-Lite against
+       ``cfg_clk``.
+   * - R2
+     - One command and 2,046 literals leave a command tree and a distance tree with one used symbol, and
+       types without commands have empty trees. No complete code exists.
+     - serious
+     - A tree with fewer than two used symbols is written as a simple prefix code with NSYM = 1. An empty
+       histogram costs every symbol 255.
+     - Model cases with 0, 1 and 2 used symbols, decoded by the reference decoder. Bench run ``review``.
+   * - R3
+     - A decoder starts every category in type 0, but pass 2 can put the first block in lane 3.
+     - serious
+     - Types are renumbered per category in order of first use, and the block-switch symbols are counted
+       with the new numbers.
+     - Model case with the first block outside lane 0, decoded. Bench run ``review``.
+   * - R4
+     - A command's distance entry stands ahead of its literals, but RFC 7932 reads the literals first.
+     - serious
+     - The emitter holds the distance until the command's literals are written, and writes none for an
+       insert-and-copy symbol below 128.
+     - Every decoded model case with commands. Bench runs ``workload`` and ``review``.
+   * - R5
+     - One code length per lane read made the header take about 14,700 cycles at 12 lanes.
+     - serious
+     - Lanes pack eight code lengths to a word in header order, and the header writes four per cycle.
+     - Bench run ``workload`` prints ``metablock_cycles`` (goal 36,000). The 12-lane figure is in runs/.
+   * - R6
+     - At 8 lanes a position took 11 bits and a block start overflowed the word.
+     - serious
+     - Every position has a 16-bit field at every lane count. Block records are written at the last
+       position of a block, where the walk finds them, so no word is held back.
+     - Model cases with a switch cost of 0 at 4, 8 and 12 lanes. Bench run ``switch0``.
+   * - R7
+     - Clearing the other count bank needs a read and a write per word, and a 100-entry meta-block cleared
+       only 100 of 256 words.
+     - serious
+     - The forward walk gives one word's clear to every three-cycle slot and lasts ``max(N, 256)`` slots.
+       This also settles item S3.
+     - Bench run ``short_after_long`` (1, 100, 170, 255 and 256 entries after a full one).
+   * - R8
+     - At 4 to 6 lanes the two rows of lane memories do not fit the 62% core.
+     - serious
+     - The two-row floorplan holds from 7 lanes, the extra lane in the north row. Below 7 the floorplan is
+       redrawn before the outline is frozen.
+     - Floorplan check in CI against the outline at the chosen ``LANES``.
+   * - R9
+     - Output ports read as failing by 65 ps with the registers at the 380 ps insertion cap.
+     - minor
+     - Port budgets count from the mean clock arrival, and port registers are balanced within 30 ps of
+       it.
+     - Sign-off clocks check and the project's skew script.
+   * - R10
+     - Two distance updates in a row meet on the single-port 64x28 during the seed.
+     - minor
+     - The seed read stalls on a collision.
+     - Model case with back-to-back commands of equal distance symbols. Bench run ``review``.
+   * - R11
+     - At 12 lanes the farthest lane is about 180 um from the forward unit.
+     - minor
+     - The cost pipeline is sized for 180 um.
+     - Placed timing in runs/.
+   * - R12
+     - The kit was said to ship a 64x28 model.
+     - rejected
+     - Its Verilog is an empty stub, so the project writes the model.
+     - Sign-off macros check.
+   * - S1
+     - A meta-block that ends in the literals of a command without a copy got a distance code that the
+       decoder never reads, and MLEN counted the unused copy.
+     - serious
+     - Command A carries a final flag. A flagged last command has no copy in MLEN and no distance.
+     - Model case ending with an insert-only command, decoded. Bench run ``review``.
+   * - S2
+     - Enabling the ``cfg_clk`` gate with the registered ``cfg_phase`` put ``cfg_clk`` in antiphase to
+       the chip's AXI4-Lite clock, which left 2 ps for AXI4-Lite inputs.
+     - serious
+     - The gate is enabled by the inverse of the registered phase.
+     - Bench check that AXI4-Lite outputs change only at the chip's AXI4-Lite clock edges.
+   * - S3
+     - Clearing in the forward walk's idle cycles left up to 85 words stale below 256 entries, and the
+       output still decoded.
+     - serious
+     - As R7.
+     - As R7, compared bit for bit with the model.
+   * - S4
+     - The header's literal context mode had no source, so a decoder would compute other contexts than
+       the match finder.
+     - serious
+     - ``CONTEXT_MODE`` register, taken in the snapshot and written for every literal type. The match
+       finder uses the same mode.
+     - Model cases in every context mode, decoded. Bench run ``modes``.
