@@ -1,0 +1,1317 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of bshe, checked against the reference model's vectors
+module bshe_tb;
+
+  localparam int MaxEntries = 65536;
+  localparam int MaxWords = 65536;
+  localparam int MaxBlocks = 1024;
+  localparam int QueueSize = 1024;
+  localparam int CycleGoal = 36000;
+
+  localparam logic [1:0] RespOkay = 2'b00;
+  localparam logic [1:0] RespSlvErr = 2'b10;
+
+  localparam logic [7:0] AddrLitSwitchCost = 8'h00;
+  localparam logic [7:0] AddrCmdSwitchCost = 8'h04;
+  localparam logic [7:0] AddrContextMapLo = 8'h08;
+  localparam logic [7:0] AddrContextMapHi = 8'h0C;
+  localparam logic [7:0] AddrContextMode = 8'h10;
+  localparam logic [7:0] AddrStatus = 8'h14;
+  localparam logic [7:0] AddrErrorCount = 8'h18;
+
+  // register fields by word address
+  localparam logic [31:0] FieldMask[7] = '{
+    32'h0000_0FFF, 32'h0000_0FFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0003, 32'hFFFF_0003, 32'h0000_FFFF
+  };
+  localparam logic [31:0] ResetValue[7] = '{
+    32'h0000_01C0, 32'h0000_00D8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0
+  };
+
+  typedef enum logic [1:0] {
+    ChanIdle,
+    ChanAddress,
+    ChanResponse
+  } channel_state_t;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_phase = 1'b1;
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  wire [63:0] m_axis_tdata;
+  wire [7:0] m_axis_tkeep;
+  wire [6:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  wire m_axis_tlast;
+  logic s_axil_aresetn = 1'b0;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+
+  bshe dut (.*);
+
+  // run options
+  string test_name = "";
+  string case_name = "";
+  string case_dir = "tests/cases/";
+  int seed = 1;
+  bit verbose = 1'b0;
+  bit junk_bits = 1'b0;
+  bit stall_mode = 1'b0;
+  bit scribble = 1'b0;
+  bit reset_run = 1'b0;
+  int blocks_used = 0;
+  longint cycle_limit = 0;
+  bit loaded = 1'b0;
+
+  // case data
+  logic [39:0] entry_mem[MaxEntries];
+  logic [71:0] word_mem[MaxWords];
+  logic [159:0] config_mem[MaxBlocks];
+  logic [3:0] error_mem[MaxBlocks];
+  logic [31:0] length_mem[3];
+  int entry_count = 0;
+  int block_count = 0;
+  int word_count = 0;
+  int entry_first[MaxBlocks + 1];
+  int word_first[MaxBlocks + 1];
+  bit empty_block[MaxBlocks + 1];
+
+  // clocks
+  real period_ns = 0.952;
+  real drive_delay = 0.119;
+  logic axil_clk = 1'b0;
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+  realtime last_edge_time = 0.0;
+  bit last_edge_axil = 1'b0;
+
+  // random numbers, own generator so that every simulator draws the same
+  logic [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[63:32];
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (cycle %0d, %s)", message, cycle, case_name);
+    $fatal(1, "bench failed");
+  endtask
+
+  // clock, AXI4-Lite clock at half rate, and its phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 8.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      cycle++;
+      if (axil_clk) cfg_cycle++;
+      last_edge_time = $realtime;
+      last_edge_axil = axil_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // AXI4-Lite outputs may only move just after a rising edge of the AXI4-Lite clock
+  always @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_bresp or s_axil_arready or
+           s_axil_rvalid or s_axil_rdata or s_axil_rresp) begin
+    if (cycle >= 4 && !(last_edge_axil && $realtime - last_edge_time < period_ns / 2.0))
+      fail($sformatf("AXI4-Lite outputs changed %0.3f ns after a clk edge that is not a rising edge of the AXI4-Lite clock",
+                     $realtime - last_edge_time));
+  end
+
+  // scenario controls
+  bit feeding = 1'b0;
+  bit feed_pause = 1'b0;
+  int hold_block = -1;
+  bit out_stall = 1'b0;
+  int core_reset_request = 0;
+  int core_reset_left = 8;
+  int bus_reset_request = 0;
+  int bus_reset_left = 4;
+  bit hold_bready = 1'b0;
+  bit hold_rready = 1'b0;
+
+  // stream state
+  int in_ptr = 0;
+  int in_block = 0;
+  bit in_fired = 1'b0;
+  int gap = 0;
+  logic [24:0] junk = '0;
+  int out_ptr = 0;
+  int out_block = 0;
+  int resend_base = 0;
+  bit first_seen[MaxBlocks];
+  bit scribbled[MaxBlocks];
+  longint tlast_cycle[MaxBlocks];
+  bit out_waiting = 1'b0;
+  logic [79:0] out_held = '0;
+  int mismatches = 0;
+  int ready_mode = 0;
+  int status_written = 0;
+  int errors_expected = 0;
+  int status_history[8];
+  longint last_progress = 0;
+
+  // reset state as the block sees it
+  logic [2:0] core_low = 3'b111;
+  logic [1:0] bus_low = 2'b11;
+  longint core_reset_edge = -100;
+  longint core_release_edge = -100;
+  longint bus_release_cfg_edge = -100;
+  int core_resets = 0;
+  int bus_resets = 0;
+  bit first_ready_pending = 1'b0;
+  int first_access_on_time = 0;
+  int first_access_late = 0;
+
+  // AXI4-Lite master
+  channel_state_t write_state = ChanIdle;
+  channel_state_t read_state = ChanIdle;
+  int write_tail = 0;
+  int write_head = 0;
+  int read_tail = 0;
+  int read_head = 0;
+  int write_wait = 0;
+  int read_wait = 0;
+  logic [7:0] write_addr_q[QueueSize];
+  logic [31:0] write_data_q[QueueSize];
+  logic [3:0] write_strb_q[QueueSize];
+  bit write_check_q[QueueSize];
+  logic [1:0] write_resp_q[QueueSize];
+  bit write_lost_q[QueueSize];
+  longint write_accept_q[QueueSize];
+  longint write_done_q[QueueSize];
+  logic [7:0] read_addr_q[QueueSize];
+  logic [31:0] read_data_q[QueueSize];
+  logic [1:0] read_resp_q[QueueSize];
+  bit read_lost_q[QueueSize];
+  longint read_accept_q[QueueSize];
+  longint read_done_q[QueueSize];
+  logic [31:0] shadow[5];
+  bit prev_awready = 1'b0;
+  bit prev_arready = 1'b0;
+  bit b_waiting = 1'b0;
+  logic [1:0] b_held = '0;
+  bit r_waiting = 1'b0;
+  logic [33:0] r_held = '0;
+  bit config_writing = 1'b0;
+  int config_last_ticket = 0;
+
+  // case loading
+
+  function automatic bit file_exists(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string base;
+    int blocks;
+    int words;
+    base = {case_dir, case_name};
+    foreach (length_mem[i]) length_mem[i] = '1;
+    foreach (entry_mem[i]) entry_mem[i] = '1;
+    foreach (word_mem[i]) word_mem[i] = '1;
+    foreach (error_mem[i]) error_mem[i] = '1;
+    foreach (config_mem[i]) config_mem[i] = '0;
+    foreach (first_seen[i]) first_seen[i] = 1'b0;
+    foreach (empty_block[i]) empty_block[i] = 1'b0;
+    foreach (scribbled[i]) scribbled[i] = 1'b0;
+    foreach (tlast_cycle[i]) tlast_cycle[i] = 0;
+    foreach (status_history[i]) status_history[i] = 0;
+    foreach (shadow[i]) shadow[i] = ResetValue[i];
+    foreach (write_lost_q[i]) write_lost_q[i] = 1'b0;
+    foreach (read_lost_q[i]) read_lost_q[i] = 1'b0;
+
+    foreach (entry_first[i]) entry_first[i] = 0;
+    foreach (word_first[i]) word_first[i] = 0;
+    foreach (write_addr_q[i]) begin
+      write_addr_q[i] = '0;
+      write_data_q[i] = '0;
+      write_strb_q[i] = '0;
+      write_check_q[i] = 1'b0;
+      write_resp_q[i] = '0;
+      write_accept_q[i] = 0;
+      write_done_q[i] = 0;
+      read_addr_q[i] = '0;
+      read_data_q[i] = '0;
+      read_resp_q[i] = '0;
+      read_accept_q[i] = 0;
+      read_done_q[i] = 0;
+    end
+
+    if (!file_exists({base, ".len.hex"})) fail({"missing ", base, ".len.hex"});
+    if (!file_exists({base, ".in.hex"})) fail({"missing ", base, ".in.hex"});
+    if (!file_exists({base, ".out.hex"})) fail({"missing ", base, ".out.hex"});
+    if (!file_exists({base, ".cfg.hex"})) fail({"missing ", base, ".cfg.hex"});
+    if (!file_exists({base, ".err.hex"})) fail({"missing ", base, ".err.hex"});
+    $readmemh({base, ".len.hex"}, length_mem);
+    entry_count = int'(length_mem[0]);
+    block_count = int'(length_mem[1]);
+    word_count = int'(length_mem[2]);
+    if (entry_count < 1 || entry_count > MaxEntries || block_count < 1 || block_count > MaxBlocks ||
+        word_count < 1 || word_count > MaxWords)
+      fail($sformatf("%s.len.hex holds %0d entries, %0d meta-blocks, %0d words, outside the bench's limits",
+                     base, entry_count, block_count, word_count));
+    $readmemh({base, ".in.hex"}, entry_mem);
+    $readmemh({base, ".out.hex"}, word_mem);
+    $readmemh({base, ".cfg.hex"}, config_mem);
+    $readmemh({base, ".err.hex"}, error_mem);
+
+    // meta-block boundaries
+    blocks = 0;
+    entry_first[0] = 0;
+    for (int i = 0; i < entry_count; i++) begin
+      if (entry_mem[i] === '1) fail($sformatf("%s.in.hex has fewer than %0d entries", base, entry_count));
+      if (entry_mem[i][39]) begin
+        blocks++;
+        if (blocks <= block_count) entry_first[blocks] = i + 1;
+      end
+    end
+    if (blocks != block_count || !entry_mem[entry_count-1][39])
+      fail($sformatf("%s.in.hex ends %0d meta-blocks with tlast, %0d expected", base, blocks, block_count));
+    // A meta-block of one command A keeps no entry and writes no word.
+    words = 0;
+    for (int j = 0; j < block_count; j++) begin
+      empty_block[j] = entry_first[j+1] - entry_first[j] == 1 && entry_mem[entry_first[j]][38:37] == 2'b10;
+      if (!empty_block[j]) words++;
+    end
+    empty_block[block_count] = 1'b0;
+    blocks = 0;
+    for (int i = 0; i < word_count; i++) begin
+      if (word_mem[i][70:64] < 1 || word_mem[i][70:64] > 64)
+        fail($sformatf("%s.out.hex word %0d has %0d valid bits", base, i, word_mem[i][70:64]));
+      if (word_mem[i][71]) blocks++;
+    end
+    if (blocks != words || !word_mem[word_count-1][71])
+      fail($sformatf("%s.out.hex ends %0d meta-blocks with tlast, %0d expected", base, blocks, words));
+    words = 0;
+    for (int j = 0; j < block_count; j++) begin
+      word_first[j] = words;
+      if (!empty_block[j]) begin
+        while (!word_mem[words][71]) words++;
+        words++;
+      end
+    end
+    word_first[block_count] = word_count;
+    for (int j = 0; j < block_count; j++)
+      if (error_mem[j] > 1) fail($sformatf("%s.err.hex has no valid line for meta-block %0d", base, j));
+    $display("case %s: %0d entries, %0d meta-blocks, %0d output words", case_name, entry_count,
+             block_count, word_count);
+  endtask
+
+  // configuration of a meta-block
+
+  function automatic logic [31:0] block_config(int block, int index);
+    return config_mem[block][32*index+:32] & FieldMask[index];
+  endfunction
+
+  function automatic bit config_matches(int block);
+    for (int r = 0; r < 5; r++)
+      if (shadow[r] != block_config(block, r)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit bus_settled();
+    return s_axil_aresetn && bus_low == 2'b00 && bus_reset_left == 0 && bus_reset_request == 0;
+  endfunction
+
+  function automatic int write_push(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, bit check);
+    int slot;
+    slot = write_tail % QueueSize;
+    write_addr_q[slot] = address;
+    write_data_q[slot] = data;
+    write_strb_q[slot] = strobe;
+    write_check_q[slot] = check;
+    write_lost_q[slot] = 1'b0;
+    write_resp_q[slot] = '0;
+    write_accept_q[slot] = 0;
+    write_done_q[slot] = 0;
+    write_tail++;
+    return write_tail - 1;
+  endfunction
+
+  function automatic int read_push(logic [7:0] address);
+    int slot;
+    slot = read_tail % QueueSize;
+    read_addr_q[slot] = address;
+    read_lost_q[slot] = 1'b0;
+    read_data_q[slot] = '0;
+    read_resp_q[slot] = '0;
+    read_accept_q[slot] = 0;
+    read_done_q[slot] = 0;
+    read_tail++;
+    return read_tail - 1;
+  endfunction
+
+  // The block copies the registers when a meta-block's first entry is accepted, so the bench writes
+  // them while the first entry waits. Scribbled runs then overwrite every register with garbage just
+  // after the first entry, which the meta-block must not see.
+  task automatic config_engine();
+    int block;
+    if (config_writing && write_head > config_last_ticket) config_writing = 1'b0;
+    block = in_block;
+    if (!feeding || feed_pause || config_writing || block >= block_count) return;
+    if (!bus_settled() || write_head != write_tail) return;
+    if (in_ptr == entry_first[block] && !config_matches(block)) begin
+      for (int r = 0; r < 5; r++)
+        if (shadow[r] != block_config(block, r))
+          void'(write_push(8'(4 * r), block_config(block, r), 4'hF, 1'b1));
+    end else if (scribble && !scribbled[block] && in_ptr == entry_first[block] + 1) begin
+      scribbled[block] = 1'b1;
+      for (int r = 0; r < 5; r++) void'(write_push(8'(4 * r), ~block_config(block, r), 4'hF, 1'b1));
+    end else begin
+      return;
+    end
+    config_writing = 1'b1;
+    config_last_ticket = write_tail - 1;
+  endtask
+
+  function automatic bit may_send();
+    if (!feeding || feed_pause || config_writing || in_ptr >= entry_count) return 1'b0;
+    if (scribble && !scribbled[in_block] && in_ptr == entry_first[in_block] + 1) return 1'b0;
+    if (in_ptr == entry_first[in_block]) begin
+      if (in_block == hold_block) return 1'b0;
+      if (!bus_settled() || !config_matches(in_block)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // drive, just after each rising clk edge
+
+  task automatic drive_cycle();
+    bit stream_active;
+
+    if (core_reset_request > 0) begin
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+    end
+    rst_n = (core_reset_left == 0);
+    if (core_reset_left > 0) core_reset_left--;
+    cfg_phase = !axil_clk;
+
+    if (axil_clk) drive_bus();
+    config_engine();
+
+    // input stream, low while the source is in reset
+    stream_active = rst_n && !core_low[0];
+    if (!stream_active) begin
+      s_axis_tvalid = 1'b0;
+    end else begin
+      if (s_axis_tvalid && in_fired) begin
+        s_axis_tvalid = 1'b0;
+        if (stall_mode && rand32() % 4 == 0) gap = rand_range(1, 8);
+      end
+      if (!s_axis_tvalid) begin
+        if (gap > 0) gap--;
+        else if (may_send()) begin
+          s_axis_tvalid = 1'b1;
+          junk = junk_bits ? 25'(rand32()) : '0;
+        end
+      end
+    end
+    in_fired = 1'b0;
+    if (s_axis_tvalid) begin
+      s_axis_tdata = {junk, entry_mem[in_ptr][38:0]};
+      s_axis_tlast = entry_mem[in_ptr][39];
+    end else if (junk_bits) begin
+      s_axis_tdata = {rand32(), rand32()};
+      s_axis_tlast = rand32() % 2 == 1;
+    end else begin
+      s_axis_tdata = '0;
+      s_axis_tlast = 1'b0;
+    end
+
+    // output stream back-pressure
+    if (stall_mode && cycle % 256 == 0) ready_mode = rand_range(0, 3);
+    if (out_stall) m_axis_tready = 1'b0;
+    else if (!stall_mode || ready_mode == 0) m_axis_tready = 1'b1;
+    else if (ready_mode == 1) m_axis_tready = rand32() % 4 != 0;
+    else if (ready_mode == 2) m_axis_tready = rand32() % 2 == 0;
+    else m_axis_tready = rand32() % 8 == 0;
+  endtask
+
+  task automatic drive_bus();
+    bit active;
+    int slot;
+
+    if (bus_reset_request > 0) begin
+      bus_reset_left = bus_reset_request;
+      bus_reset_request = 0;
+    end
+    s_axil_aresetn = (bus_reset_left == 0);
+    if (bus_reset_left > 0) bus_reset_left--;
+
+    // the master is reset with the interface and forgets what it had in flight
+    if (!s_axil_aresetn) begin
+      if (write_state != ChanIdle) begin
+        write_lost_q[write_head%QueueSize] = 1'b1;
+        write_head++;
+        write_state = ChanIdle;
+      end
+      if (read_state != ChanIdle) begin
+        read_lost_q[read_head%QueueSize] = 1'b1;
+        read_head++;
+        read_state = ChanIdle;
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_rready = 1'b0;
+      return;
+    end
+    active = !bus_low[0];
+
+    // write channel
+    case (write_state)
+      ChanIdle: begin
+        s_axil_bready = 1'b0;
+        if (active && write_head != write_tail) begin
+          slot = write_head % QueueSize;
+          s_axil_awaddr = write_addr_q[slot];
+          s_axil_wdata = write_data_q[slot];
+          s_axil_wstrb = write_strb_q[slot];
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          write_state = ChanAddress;
+          write_wait = 0;
+        end else begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+      end
+      ChanAddress: begin
+        write_wait++;
+        if (write_wait > 32)
+          fail($sformatf("AXI4-Lite write to 0x%02h not accepted in 32 cycles", s_axil_awaddr));
+      end
+      default: begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = !hold_bready && (!stall_mode || rand32() % 3 != 0);
+        write_wait++;
+        if (write_wait > 64) fail("AXI4-Lite write response missing after 64 cycles");
+      end
+    endcase
+
+    // read channel
+    case (read_state)
+      ChanIdle: begin
+        s_axil_rready = 1'b0;
+        if (active && read_head != read_tail) begin
+          s_axil_araddr = read_addr_q[read_head%QueueSize];
+          s_axil_arvalid = 1'b1;
+          read_state = ChanAddress;
+          read_wait = 0;
+        end else begin
+          s_axil_arvalid = 1'b0;
+        end
+      end
+      ChanAddress: begin
+        read_wait++;
+        if (read_wait > 32)
+          fail($sformatf("AXI4-Lite read of 0x%02h not accepted in 32 cycles", s_axil_araddr));
+      end
+      default: begin
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = !hold_rready && (!stall_mode || rand32() % 3 != 0);
+        read_wait++;
+        if (read_wait > 64) fail("AXI4-Lite read data missing after 64 cycles");
+      end
+    endcase
+  endtask
+
+  // sample, at each falling clk edge, what the next rising edge will take
+
+  function automatic logic [7:0] keep_of(logic [6:0] bits);
+    return 8'((16'h1 << ((int'(bits) + 7) / 8)) - 1);
+  endfunction
+
+  task automatic skip_empty();
+    while (out_block < block_count && empty_block[out_block]) out_block++;
+  endtask
+
+  task automatic check_word();
+    logic [71:0] expected;
+    logic [7:0] keep;
+    int index;
+    expected = word_mem[out_ptr];
+    keep = keep_of(expected[70:64]);
+    index = out_ptr - word_first[out_block];
+    if (m_axis_tdata !== expected[63:0] || m_axis_tuser !== expected[70:64] || m_axis_tkeep !== keep ||
+        m_axis_tlast !== expected[71]) begin
+      mismatches++;
+      $display("mismatch at word %0d (meta-block %0d, word %0d of %0d), cycle %0d:", out_ptr, out_block,
+               index, word_first[out_block+1] - word_first[out_block], cycle + 1);
+      $display("  expected tdata %016h tuser %0d tkeep %02h tlast %0d", expected[63:0], expected[70:64], keep,
+               expected[71]);
+      $display("  got      tdata %016h tuser %0d tkeep %02h tlast %0d", m_axis_tdata, m_axis_tuser, m_axis_tkeep,
+               m_axis_tlast);
+      $display("  differing tdata bits %016h", m_axis_tdata ^ expected[63:0]);
+    end
+    if (expected[71]) begin
+      tlast_cycle[out_block] = cycle + 1;
+      if (rst_n) status_written++;
+      if (verbose) $display("meta-block %0d out at cycle %0d", out_block, cycle + 1);
+      out_block++;
+      skip_empty();
+    end
+    out_ptr++;
+    if (mismatches >= 4 || (mismatches > 0 && expected[71]))
+      fail($sformatf("%0d output words differ, last in meta-block %0d", mismatches,
+                     expected[71] ? out_block - 1 : out_block));
+  endtask
+
+  task automatic take_entry();
+    if (entry_mem[in_ptr][39]) begin
+      errors_expected += int'(error_mem[in_block]);
+      in_block++;
+    end
+    in_ptr++;
+  endtask
+
+  // A core reset loses every meta-block whose last word has not been taken, so the bench resends
+  // from there.
+  task automatic core_reset_seen();
+    if (mismatches > 0) fail("output words differ ahead of a core reset");
+    resend_base = out_block;
+    in_block = out_block;
+    in_ptr = entry_first[out_block];
+    out_ptr = word_first[out_block];
+    for (int j = out_block; j < block_count; j++) first_seen[j] = 1'b0;
+    status_written = 0;
+    errors_expected = 0;
+    gap = 0;
+    out_waiting = 1'b0;
+    core_resets++;
+    core_reset_edge = cycle + 1;
+    first_ready_pending = in_ptr < entry_count;
+  endtask
+
+  task automatic sample_cycle();
+    bit hold;
+    logic [79:0] word;
+
+    hold = |core_low;
+    if (cycle >= 1 && hold) begin
+      if (s_axis_tready) fail("s_axis_tready high while the core is held in reset");
+      if (m_axis_tvalid) fail("m_axis_tvalid high while the core is held in reset");
+    end
+
+    // output stream
+    word = {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
+    if (out_waiting) begin
+      if (!m_axis_tvalid) fail("m_axis_tvalid dropped while m_axis_tready was low");
+      if (word !== out_held) fail("m_axis word changed while m_axis_tready was low");
+    end
+    if (m_axis_tvalid && !hold) begin
+      if (out_ptr >= word_count)
+        fail($sformatf("output word beyond the %0d expected: tdata %016h tuser %0d tlast %0d", word_count,
+                       m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      if (out_ptr == word_first[out_block]) first_seen[out_block] = 1'b1;
+    end
+    if (m_axis_tvalid && m_axis_tready) begin
+      check_word();
+      last_progress = cycle;
+    end
+    out_waiting = m_axis_tvalid && !m_axis_tready && rst_n;
+    out_held = word;
+
+    // input stream
+    in_fired = s_axis_tvalid && s_axis_tready;
+    if (in_fired) begin
+      take_entry();
+      last_progress = cycle;
+    end
+
+    // first input transfer after a core reset
+    if (first_ready_pending && !hold && s_axis_tready) begin
+      if (s_axis_tvalid) first_access_on_time++;
+      else first_access_late++;
+      if (verbose)
+        $display("first ready cycle after core reset at cycle %0d: tvalid %0d, configuration %0s, writes %0d",
+                 cycle, s_axis_tvalid, config_matches(in_block) ? "loaded" : "differs", write_tail - write_head);
+      first_ready_pending = 1'b0;
+    end
+
+    if (!rst_n && !core_low[0]) core_reset_seen();
+    if (rst_n && core_low[0]) core_release_edge = cycle + 1;
+    core_low = {core_low[1:0], !rst_n};
+    for (int i = 7; i > 0; i--) status_history[i] = status_history[i-1];
+    status_history[0] = status_written;
+
+    if (!axil_clk) sample_bus();
+
+    // watchdogs
+    if (cycle > cycle_limit) fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+    if (feeding && (out_ptr < word_count || in_ptr < entry_count) && cycle - last_progress > 100000)
+      fail("watchdog: no stream transfer for 100000 cycles");
+    if (!feeding || hold) last_progress = cycle;
+  endtask
+
+  task automatic complete_write();
+    int slot;
+    int index;
+    logic [31:0] mask;
+    slot = write_head % QueueSize;
+    write_resp_q[slot] = s_axil_bresp;
+    write_done_q[slot] = cycle + 1;
+    index = int'(write_addr_q[slot] >> 2);
+    if (write_check_q[slot] && s_axil_bresp != RespOkay)
+      fail($sformatf("configuration write to 0x%02h answered %0d", write_addr_q[slot], s_axil_bresp));
+    if (s_axil_bresp == RespOkay && write_addr_q[slot][1:0] == 2'b00 && index < 5) begin
+      mask = {{8{write_strb_q[slot][3]}}, {8{write_strb_q[slot][2]}}, {8{write_strb_q[slot][1]}},
+              {8{write_strb_q[slot][0]}}};
+      shadow[index] = ((shadow[index] & ~mask) | (write_data_q[slot] & mask)) & FieldMask[index];
+    end
+    write_head++;
+    write_state = ChanIdle;
+  endtask
+
+  task automatic sample_bus();
+    bit hold;
+    bit quiet;
+    hold = |bus_low;
+    quiet = hold || !s_axil_aresetn;
+    if (cfg_cycle >= 2 && hold &&
+        (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail("AXI4-Lite ready or valid high while the interface is held in reset");
+    if (!quiet) begin
+      if (s_axil_awready != s_axil_wready) fail("awready and wready differ");
+      if (s_axil_awready && prev_awready) fail("awready high in two cycles in a row");
+      if (s_axil_arready && prev_arready) fail("arready high in two cycles in a row");
+      if (s_axil_bvalid && write_state != ChanResponse) fail("bvalid without an accepted write");
+      if (s_axil_rvalid && read_state != ChanResponse) fail("rvalid without an accepted read");
+      if (b_waiting && (!s_axil_bvalid || s_axil_bresp != b_held))
+        fail("write response dropped or changed while bready was low");
+      if (r_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held))
+        fail("read data dropped or changed while rready was low");
+
+      if (write_state == ChanAddress) begin
+        if (s_axil_awready && s_axil_wready) begin
+          write_accept_q[write_head%QueueSize] = cycle + 1;
+          write_state = ChanResponse;
+          write_wait = 0;
+        end
+      end else if (write_state == ChanResponse && s_axil_bvalid && s_axil_bready) begin
+        complete_write();
+      end
+
+      if (read_state == ChanAddress) begin
+        if (s_axil_arready) begin
+          read_accept_q[read_head%QueueSize] = cycle + 1;
+          read_state = ChanResponse;
+          read_wait = 0;
+        end
+      end else if (read_state == ChanResponse && s_axil_rvalid && s_axil_rready) begin
+        read_data_q[read_head%QueueSize] = s_axil_rdata;
+        read_resp_q[read_head%QueueSize] = s_axil_rresp;
+        read_done_q[read_head%QueueSize] = cycle + 1;
+        read_head++;
+        read_state = ChanIdle;
+      end
+      b_waiting = s_axil_bvalid && !s_axil_bready;
+      r_waiting = s_axil_rvalid && !s_axil_rready;
+    end else begin
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end
+    b_held = s_axil_bresp;
+    r_held = {s_axil_rresp, s_axil_rdata};
+    prev_awready = s_axil_awready && !quiet;
+    prev_arready = s_axil_arready && !quiet;
+
+    if (!s_axil_aresetn && !bus_low[0]) begin
+      foreach (shadow[i]) shadow[i] = ResetValue[i];
+      bus_resets++;
+    end
+    if (s_axil_aresetn && bus_low[0]) bus_release_cfg_edge = cycle + 1;
+    bus_low = {bus_low[0], !s_axil_aresetn};
+  endtask
+
+  // the bench's own clocked process
+  initial begin
+    wait (loaded);
+    forever begin
+      @(posedge clk);
+      #(drive_delay);
+      drive_cycle();
+      @(negedge clk);
+      sample_cycle();
+    end
+  end
+
+  // scenario helpers, all of which return just after a rising clk edge
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_axil_edge();
+    @(posedge clk);
+    while (!axil_clk) @(posedge clk);
+  endtask
+
+  task automatic bus_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp);
+    int ticket;
+    ticket = write_push(address, data, strobe, 1'b0);
+    wait (write_head > ticket);
+    resp = write_resp_q[ticket%QueueSize];
+    if (write_lost_q[ticket%QueueSize]) resp = 2'b11;
+    @(posedge clk);
+  endtask
+
+  task automatic bus_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    ticket = read_push(address);
+    wait (read_head > ticket);
+    data = read_data_q[ticket%QueueSize];
+    resp = read_resp_q[ticket%QueueSize];
+    if (read_lost_q[ticket%QueueSize]) resp = 2'b11;
+    @(posedge clk);
+  endtask
+
+  task automatic write_expect(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] resp_expected);
+    logic [1:0] resp;
+    bus_write(address, data, strobe, resp);
+    if (resp != resp_expected)
+      fail($sformatf("write of %08h to 0x%02h with wstrb %b answered %0d, %0d expected", data, address, strobe,
+                     resp, resp_expected));
+  endtask
+
+  task automatic read_expect(input logic [7:0] address, input logic [31:0] value, input logic [1:0] resp_expected);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bus_read(address, data, resp);
+    if (resp != resp_expected)
+      fail($sformatf("read of 0x%02h answered %0d, %0d expected", address, resp, resp_expected));
+    if (resp_expected == RespOkay && data != value)
+      fail($sformatf("read of 0x%02h gave %08h, %08h expected", address, data, value));
+  endtask
+
+  task automatic check_config_registers();
+    for (int r = 0; r < 5; r++) read_expect(8'(4 * r), shadow[r], RespOkay);
+  endtask
+
+  task automatic wait_case_done();
+    wait (out_ptr >= word_count && in_ptr >= entry_count);
+    @(posedge clk);
+  endtask
+
+  // starts the case again, once everything of the last pass came out
+  task automatic restart_case();
+    wait_case_done();
+    resend_base = 0;
+    in_ptr = 0;
+    in_block = 0;
+    out_ptr = 0;
+    out_block = 0;
+    skip_empty();
+    foreach (first_seen[i]) first_seen[i] = 1'b0;
+  endtask
+
+  task automatic wait_core_reset_done();
+    wait (core_reset_request == 0 && core_reset_left == 0);
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_bus_reset_done();
+    wait (bus_reset_request == 0 && bus_reset_left == 0 && s_axil_aresetn);
+    wait_cycles(6);
+  endtask
+
+  task automatic check_status(input logic [31:0] value, input int lower, input int upper);
+    int count;
+    count = int'(value[31:16]);
+    if (value[15:2] != 0) fail($sformatf("STATUS reads %08h, bits 15:2 set", value));
+    if (((count - lower) & 16'hFFFF) > ((upper - lower) & 16'hFFFF))
+      fail($sformatf("STATUS counts %0d meta-blocks written, between %0d and %0d expected", count, lower, upper));
+  endtask
+
+  // STATUS and ERROR_COUNT once the case has come out
+  task automatic check_idle();
+    int saturated;
+    wait_case_done();
+    wait_cycles(64);
+    saturated = errors_expected > 16'hFFFF ? 16'hFFFF : errors_expected;
+    read_expect(AddrStatus, {16'(status_written), 16'h0000}, RespOkay);
+    read_expect(AddrErrorCount, 32'(saturated), RespOkay);
+    check_config_registers();
+    $display("idle: STATUS %0d meta-blocks written, ERROR_COUNT %0d", status_written, saturated);
+  endtask
+
+  // register access rules
+
+  task automatic check_register_access();
+    logic [31:0] pattern;
+    logic [31:0] base;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [7:0] bad_addresses[14] = '{
+      8'h1C, 8'h20, 8'h24, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0A, 8'h0F, 8'h15, 8'h1A
+    };
+    int write_ticket;
+    int read_ticket;
+    int same_cycle;
+
+    // reset values and unused bits
+    for (int r = 0; r < 7; r++) read_expect(8'(4 * r), ResetValue[r], RespOkay);
+    for (int r = 0; r < 5; r++) begin
+      write_expect(8'(4 * r), 32'hFFFF_FFFF, 4'hF, RespOkay);
+      read_expect(8'(4 * r), FieldMask[r], RespOkay);
+      write_expect(8'(4 * r), 32'h0, 4'hF, RespOkay);
+      read_expect(8'(4 * r), 32'h0, RespOkay);
+    end
+
+    // byte strobes
+    for (int r = 0; r < 5; r++) begin
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        base = rand32() & FieldMask[r];
+        pattern = rand32();
+        mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+        write_expect(8'(4 * r), base, 4'hF, RespOkay);
+        write_expect(8'(4 * r), pattern, 4'(strobe), RespOkay);
+        read_expect(8'(4 * r), ((base & ~mask) | (pattern & mask)) & FieldMask[r], RespOkay);
+      end
+    end
+
+    // unmapped and unaligned addresses change nothing
+    for (int r = 0; r < 5; r++) write_expect(8'(4 * r), rand32(), 4'hF, RespOkay);
+    foreach (bad_addresses[i]) begin
+      write_expect(bad_addresses[i], 32'hFFFF_FFFF, 4'hF, RespSlvErr);
+      read_expect(bad_addresses[i], 32'h0, RespSlvErr);
+    end
+    check_config_registers();
+    bus_write(AddrStatus, 32'hFFFF_FFFF, 4'hF, resp);
+    bus_write(AddrErrorCount, 32'hFFFF_FFFF, 4'hF, resp);
+    read_expect(AddrStatus, 32'h0, RespOkay);
+    read_expect(AddrErrorCount, 32'h0, RespOkay);
+    check_config_registers();
+
+    // write and read of one register presented together
+    same_cycle = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      int r;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      longint write_accept;
+      longint write_done;
+      longint read_accept;
+      r = trial % 5;
+      wait (write_head == write_tail && read_head == read_tail);
+      wait_axil_edge();
+      if (trial >= 5) @(posedge clk);
+      old_value = shadow[r];
+      new_value = (old_value ^ rand32() ^ 32'h1) & FieldMask[r];
+      if (new_value == old_value) new_value = old_value ^ 32'h1;
+      write_ticket = write_push(8'(4 * r), new_value, 4'hF, 1'b1);
+      read_ticket = read_push(8'(4 * r));
+      wait (write_head > write_ticket && read_head > read_ticket);
+      @(posedge clk);
+      data = read_data_q[read_ticket%QueueSize];
+      write_accept = write_accept_q[write_ticket%QueueSize];
+      write_done = write_done_q[write_ticket%QueueSize];
+      read_accept = read_accept_q[read_ticket%QueueSize];
+      if (read_resp_q[read_ticket%QueueSize] != RespOkay) fail("read beside a write answered an error");
+      if (read_accept == write_accept) begin
+        same_cycle++;
+        if (data != old_value)
+          fail($sformatf("read accepted with a write of 0x%02h gave %08h, the old value %08h expected", 4 * r,
+                         data, old_value));
+      end else if (read_accept < write_accept && data != old_value) begin
+        fail($sformatf("read of 0x%02h accepted before a write gave %08h, %08h expected", 4 * r, data, old_value));
+      end else if (read_accept >= write_done && data != new_value) begin
+        fail($sformatf("read of 0x%02h accepted after a write's response gave %08h, %08h expected", 4 * r, data,
+                       new_value));
+      end
+    end
+    if (same_cycle == 0)
+      $display("note: the block never accepted a write and a read of one register in the same cycle");
+    else $display("write and read of one register accepted together %0d times of 10", same_cycle);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint interval;
+    longint worst;
+    feeding = 1'b1;
+    check_idle();
+    if (block_count < 2) fail("the workload needs two meta-blocks or more");
+    worst = 0;
+    for (int j = 1; j < block_count; j++) begin
+      interval = tlast_cycle[j] - tlast_cycle[j-1];
+      $display("meta-block %0d ended %0d cycles after meta-block %0d", j, interval, j - 1);
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE metablock_cycles %0d", worst);
+    if (worst > CycleGoal) fail($sformatf("%0d cycles between meta-blocks, over %0d", worst, CycleGoal));
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int lower;
+    int upper;
+    int reads;
+    feeding = 1'b1;
+    reads = 0;
+    while (out_ptr < word_count) begin
+      wait_cycles(rand_range(50, 1500));
+      if (rand32() % 2 == 0) begin
+        lower = status_history[7];
+        bus_read(AddrStatus, data, resp);
+        upper = in_block;
+        if (resp != RespOkay) fail("STATUS read answered an error");
+        check_status(data, lower, upper);
+      end else begin
+        int r;
+        logic [31:0] old_value;
+        r = rand_range(0, 4);
+        old_value = shadow[r];
+        bus_read(8'(4 * r), data, resp);
+        if (resp != RespOkay || (data != old_value && data != shadow[r]))
+          fail($sformatf("read of 0x%02h during traffic gave %08h, %08h expected", 4 * r, data, shadow[r]));
+      end
+      reads++;
+    end
+    $display("%0d register reads during traffic", reads);
+    check_idle();
+  endtask
+
+  task automatic run_plain();
+    feeding = 1'b1;
+    check_idle();
+  endtask
+
+  task automatic run_malformed();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int lower;
+    int upper;
+    feeding = 1'b1;
+    for (int j = 0; j < block_count; j++) begin
+      wait (out_block > j && in_block > j);
+      @(posedge clk);
+      lower = 0;
+      for (int k = 0; k <= j; k++) lower += int'(error_mem[k]);
+      upper = errors_expected;
+      if (in_block < block_count && in_ptr > entry_first[in_block]) upper += int'(error_mem[in_block]);
+      bus_read(AddrErrorCount, data, resp);
+      if (resp != RespOkay || int'(data) < lower || int'(data) > upper)
+        fail($sformatf("ERROR_COUNT reads %0d after meta-block %0d, %0d to %0d expected", data, j, lower, upper));
+    end
+    check_idle();
+  endtask
+
+  task automatic run_modes();
+    check_register_access();
+    scribble = 1'b1;
+    feeding = 1'b1;
+    check_idle();
+  endtask
+
+  // background register traffic, for the core reset run
+  bit traffic_on = 1'b0;
+
+  task automatic bus_traffic();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0] resp;
+    int r;
+    while (traffic_on) begin
+      r = rand_range(0, 6);
+      if (r < 5 && rand32() % 3 == 0 && write_head == write_tail && !config_writing) begin
+        bus_write(8'(4 * r), shadow[r], 4'hF, resp);
+        if (resp != RespOkay) fail("register write during a core reset answered an error");
+      end else begin
+        old_value = r < 5 ? shadow[r] : 32'h0;
+        bus_read(8'(4 * r), data, resp);
+        if (resp != RespOkay) fail($sformatf("read of 0x%02h during core resets answered an error", 4 * r));
+        if (r < 5 && data != old_value && data != shadow[r])
+          fail($sformatf("register 0x%02h reads %08h across a core reset, %08h expected", 4 * r, data, shadow[r]));
+        if (r == 5 && data[15:2] != 0) fail($sformatf("STATUS reads %08h, bits 15:2 set", data));
+      end
+    end
+  endtask
+
+  task automatic ensure_traffic();
+    if (out_ptr >= word_count && in_ptr >= entry_count) restart_case();
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_request = length;
+    wait_core_reset_done();
+    $display("core reset of %0d cycles seen at cycle %0d, resending from meta-block %0d", length,
+             core_reset_edge, resend_base);
+  endtask
+
+  task automatic run_reset_core();
+    int waited;
+    int write_ticket;
+    int read_ticket;
+    logic [31:0] value;
+    longint accept;
+
+    feeding = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      bus_traffic();
+    join_none
+
+    // in the middle of filling, with register traffic through the reset
+    waited = 0;
+    while (!(in_block > out_block && in_ptr > entry_first[in_block] + 2) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(rand_range(1, 50));
+    core_reset(rand_range(64, 80));
+
+    // output words waiting for m_axis_tready
+    ensure_traffic();
+    waited = 0;
+    while (!(out_block < block_count && first_seen[out_block]) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    out_stall = 1'b1;
+    wait_cycles(12);
+    core_reset(4);
+    out_stall = 1'b0;
+
+    // in the middle of encoding
+    ensure_traffic();
+    waited = 0;
+    while (!(in_block > out_block && out_block < block_count && !first_seen[out_block]) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(rand_range(200, 3000));
+    core_reset(rand_range(4, 8));
+    traffic_on = 1'b0;
+    wait (write_head == write_tail && read_head == read_tail);
+
+    // rst_n asserted at each clk offset of a write and a read, both phases of the AXI4-Lite clock
+    for (int offset = 0; offset < 8; offset++) begin
+      ensure_traffic();
+      wait_cycles(rand_range(100, 1500));
+      feed_pause = 1'b1;
+      wait (write_head == write_tail && read_head == read_tail && !config_writing);
+      wait_axil_edge();
+      value = rand32();
+      write_ticket = write_push(AddrContextMapHi, value, 4'hF, 1'b1);
+      read_ticket = read_push(AddrStatus);
+      repeat (offset) @(posedge clk);
+      core_reset_request = 4;
+      wait (write_head > write_ticket && read_head > read_ticket);
+      wait_core_reset_done();
+      accept = read_accept_q[read_ticket%QueueSize];
+      if (read_resp_q[read_ticket%QueueSize] != RespOkay) fail("STATUS read across a core reset answered an error");
+      if (accept >= core_reset_edge + 3 && accept <= core_reset_edge + 4 &&
+          read_data_q[read_ticket%QueueSize] != 0)
+        fail($sformatf("STATUS read in a core reset gave %08h", read_data_q[read_ticket%QueueSize]));
+      read_expect(AddrContextMapHi, value, RespOkay);
+      feed_pause = 1'b0;
+      $display("rst_n at offset %0d of a transfer: read accepted %0d cycles after the reset edge", offset,
+               accept - core_reset_edge);
+    end
+
+    check_idle();
+    $display("%0d core resets, %0d followed by an input transfer in the first ready cycle", core_resets,
+             first_access_on_time);
+    if (first_access_on_time == 0) fail("no input transfer took place in the first ready cycle after a core reset");
+  endtask
+
+  // picks a meta-block whose configuration differs from the reset values
+  function automatic int snapshot_target(int first, int min_entries);
+    for (int j = first; j < block_count - 1; j++) begin
+      if (entry_first[j+1] - entry_first[j] < min_entries || empty_block[j]) continue;
+      for (int r = 0; r < 5; r++)
+        if (block_config(j, r) != ResetValue[r]) return j;
+    end
+    return first < block_count - 1 ? first : block_count - 1;
+  endfunction
+
+  task automatic bus_reset_at(int target, bit mid_fill, int length, bit pending);
+    int write_ticket;
+    int read_ticket;
+    logic [31:0] value;
+    longint release_edge;
+
+    hold_block = target + 1;
+    if (mid_fill) begin
+      wait (in_block > target ||
+            in_ptr >= entry_first[target] + 1 + (entry_first[target+1] - entry_first[target]) / 3);
+      if (in_block > target) $display("note: meta-block %0d was filled before the AXI4-Lite reset", target);
+    end else begin
+      wait (out_block >= target && in_block > target);
+      wait_cycles(rand_range(20, 400));
+      if (out_block > target) $display("note: meta-block %0d was out before the AXI4-Lite reset", target);
+    end
+
+    // responses left waiting across the reset
+    if (pending) begin
+      hold_bready = 1'b1;
+      hold_rready = 1'b1;
+      void'(write_push(AddrContextMode, 32'h3, 4'hF, 1'b0));
+      void'(read_push(AddrLitSwitchCost));
+      wait (write_state == ChanResponse && read_state == ChanResponse);
+      wait_cycles(8);
+    end
+    wait_axil_edge();
+    bus_reset_request = length;
+    wait (!s_axil_aresetn);
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+
+    // first access after the reset, queued while it is held
+    value = rand32() & FieldMask[1];
+    write_ticket = write_push(AddrCmdSwitchCost, value, 4'hF, 1'b1);
+    read_ticket = read_push(AddrLitSwitchCost);
+    wait (write_head > write_ticket && read_head > read_ticket);
+    @(posedge clk);
+    release_edge = bus_release_cfg_edge;
+    if (read_resp_q[read_ticket%QueueSize] != RespOkay || read_data_q[read_ticket%QueueSize] != ResetValue[0])
+      fail($sformatf("first read after the AXI4-Lite reset gave %08h, %08h expected",
+                     read_data_q[read_ticket%QueueSize], ResetValue[0]));
+    $display("AXI4-Lite reset of %0d cycles in meta-block %0d: first write accepted %0d and read %0d clk cycles after release",
+             length, target, write_accept_q[write_ticket%QueueSize] - release_edge,
+             read_accept_q[read_ticket%QueueSize] - release_edge);
+    read_expect(AddrCmdSwitchCost, value, RespOkay);
+    for (int r = 2; r < 5; r++) read_expect(8'(4 * r), ResetValue[r], RespOkay);
+    hold_block = -1;
+  endtask
+
+  task automatic run_reset_bus();
+    int target;
+    feeding = 1'b1;
+    target = snapshot_target(1, 0);
+    bus_reset_at(target, 1'b0, 3, 1'b1);
+    if (target + 2 < block_count - 1) bus_reset_at(snapshot_target(target + 2, 200), 1'b1, rand_range(3, 8), 1'b0);
+    check_idle();
+    $display("%0d AXI4-Lite resets", bus_resets);
+  endtask
+
+  task automatic run_reset_both();
+    feeding = 1'b1;
+    for (int alignment = 0; alignment < 3; alignment++) begin
+      ensure_traffic();
+      wait_cycles(rand_range(300, 3000));
+      feed_pause = 1'b1;
+      wait_axil_edge();
+      if (alignment == 0) begin
+        bus_reset_request = 3;
+        core_reset_request = 4;
+      end else if (alignment == 1) begin
+        bus_reset_request = 3;
+        @(posedge clk);
+        core_reset_request = 4;
+      end else begin
+        core_reset_request = 4;
+        repeat (3) @(posedge clk);
+        bus_reset_request = 3;
+      end
+      wait_core_reset_done();
+      wait_bus_reset_done();
+      for (int r = 0; r < 7; r++) read_expect(8'(4 * r), ResetValue[r], RespOkay);
+      $display("both resets, alignment %0d, resending from meta-block %0d", alignment, resend_base);
+      feed_pause = 1'b0;
+    end
+    check_idle();
+  endtask
+
+  // test selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test= given");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    if (case_dir.len() > 0 && case_dir[case_dir.len()-1] != "/") case_dir = {case_dir, "/"};
+    verbose = $test$plusargs("verbose");
+    case (test_name)
+      "reset_core", "reset_bus", "reset_both": case_name = "stalls";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    rng = rng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    if (rng == 0) rng = 64'h1;
+    reset_run = test_name == "reset_core" || test_name == "reset_bus" || test_name == "reset_both";
+    stall_mode = test_name == "stalls";
+    junk_bits = stall_mode || reset_run;
+    load_case();
+    if ($value$plusargs("blocks=%d", blocks_used) && blocks_used > 0 && blocks_used < block_count) begin
+      block_count = blocks_used;
+      entry_count = entry_first[block_count];
+      word_count = word_first[block_count];
+      $display("first %0d meta-blocks used: %0d entries, %0d words", block_count, entry_count, word_count);
+    end
+    skip_empty();
+    cycle_limit = 200000 + 45000 * longint'(block_count) + 4 * longint'(entry_count);
+    if (stall_mode) cycle_limit = cycle_limit * 3;
+    if (reset_run) cycle_limit = cycle_limit + 600000;
+    $display("test %s, seed %0d, clk period %0.3f ns, watchdog %0d cycles", test_name, seed, period_ns,
+             cycle_limit);
+    loaded = 1'b1;
+
+    wait (rst_n && s_axil_aresetn);
+    wait_cycles(8);
+    for (int r = 0; r < 7; r++) read_expect(8'(4 * r), ResetValue[r], RespOkay);
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "smoke", "review", "short_after_long", "switch0": run_plain();
+      "malformed": run_malformed();
+      "modes": run_modes();
+      "reset_core": run_reset_core();
+      "reset_bus": run_reset_bus();
+      "reset_both": run_reset_both();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%0d words in %0d meta-blocks checked, %0d cycles", word_count, block_count, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
