@@ -190,7 +190,6 @@ module bshe_tb;
   logic [2:0] core_low = 3'b111;
   logic [1:0] bus_low = 2'b11;
   longint core_reset_edge = -100;
-  longint core_release_edge = -100;
   longint bus_release_cfg_edge = -100;
   int core_resets = 0;
   int bus_resets = 0;
@@ -220,7 +219,6 @@ module bshe_tb;
   logic [1:0] read_resp_q[QueueSize];
   bit read_lost_q[QueueSize];
   longint read_accept_q[QueueSize];
-  longint read_done_q[QueueSize];
   logic [31:0] shadow[5];
   bit prev_awready = 1'b0;
   bit prev_arready = 1'b0;
@@ -274,7 +272,6 @@ module bshe_tb;
       read_data_q[i] = '0;
       read_resp_q[i] = '0;
       read_accept_q[i] = 0;
-      read_done_q[i] = 0;
     end
 
     if (!file_exists({base, ".len.hex"})) fail({"missing ", base, ".len.hex"});
@@ -376,7 +373,6 @@ module bshe_tb;
     read_data_q[slot] = '0;
     read_resp_q[slot] = '0;
     read_accept_q[slot] = 0;
-    read_done_q[slot] = 0;
     read_tail++;
     return read_tail - 1;
   endfunction
@@ -601,6 +597,8 @@ module bshe_tb;
   endtask
 
   task automatic take_entry();
+    if (verbose && in_ptr == entry_first[in_block])
+      $display("meta-block %0d first entry taken at cycle %0d", in_block, cycle + 1);
     if (entry_mem[in_ptr][39]) begin
       errors_expected += int'(error_mem[in_block]);
       in_block++;
@@ -673,7 +671,6 @@ module bshe_tb;
     end
 
     if (!rst_n && !core_low[0]) core_reset_seen();
-    if (rst_n && core_low[0]) core_release_edge = cycle + 1;
     core_low = {core_low[1:0], !rst_n};
     for (int i = 7; i > 0; i--) status_history[i] = status_history[i-1];
     status_history[0] = status_written;
@@ -695,6 +692,9 @@ module bshe_tb;
     write_resp_q[slot] = s_axil_bresp;
     write_done_q[slot] = cycle + 1;
     index = int'(write_addr_q[slot] >> 2);
+    if (verbose)
+      $display("write of %08h to 0x%02h accepted at cycle %0d, answered at %0d", write_data_q[slot],
+               write_addr_q[slot], write_accept_q[slot], cycle + 1);
     if (write_check_q[slot] && s_axil_bresp != RespOkay)
       fail($sformatf("configuration write to 0x%02h answered %0d", write_addr_q[slot], s_axil_bresp));
     if (s_axil_bresp == RespOkay && write_addr_q[slot][1:0] == 2'b00 && index < 5) begin
@@ -744,7 +744,6 @@ module bshe_tb;
       end else if (read_state == ChanResponse && s_axil_rvalid && s_axil_rready) begin
         read_data_q[read_head%QueueSize] = s_axil_rdata;
         read_resp_q[read_head%QueueSize] = s_axil_rresp;
-        read_done_q[read_head%QueueSize] = cycle + 1;
         read_head++;
         read_state = ChanIdle;
       end
@@ -1159,8 +1158,8 @@ module bshe_tb;
     end
 
     check_idle();
-    $display("%0d core resets, %0d followed by an input transfer in the first ready cycle", core_resets,
-             first_access_on_time);
+    $display("%0d core resets: input transfer in the first ready cycle after %0d, later after %0d", core_resets,
+             first_access_on_time, first_access_late);
     if (first_access_on_time == 0) fail("no input transfer took place in the first ready cycle after a core reset");
   endtask
 
@@ -1280,7 +1279,8 @@ module bshe_tb;
     stall_mode = test_name == "stalls";
     junk_bits = stall_mode || reset_run;
     load_case();
-    if ($value$plusargs("blocks=%d", blocks_used) && blocks_used > 0 && blocks_used < block_count) begin
+    if (!$value$plusargs("blocks=%d", blocks_used) && reset_run) blocks_used = 6;
+    if (blocks_used > 0 && blocks_used < block_count) begin
       block_count = blocks_used;
       entry_count = entry_first[block_count];
       word_count = word_first[block_count];
