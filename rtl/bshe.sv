@@ -1,7 +1,7 @@
 // Linville-BSHE, one slice of the web-content compression accelerator.
 // The top holds the port registers and the core reset register, and shares the entry buffers, the switch
 // memory and the distance memory between the units by phase. Lanes and units that only drive a bus while
-// they own it are ORed; everything else is muxed by the sequencer's phase.
+// they own it are ORed, and everything else is muxed by the sequencer's phase.
 module bshe
   import bshe_pkg::*;
 #(
@@ -95,6 +95,8 @@ module bshe
   logic [38:0] fill_wdata;
   logic        fill_buf;
   logic        fill_first;
+  logic        first_held;
+  logic        first_from_held;
   logic        blk_take;
   logic        blk_ready;
   logic [11:0] blk_n;
@@ -334,26 +336,28 @@ module bshe
 
   // input side
   bshe_axis_in u_axis_in (
-    .clk           (clk),
-    .rst_n         (rst_n_core),
-    .in_valid      (in_valid_q),
-    .in_data       (in_data_q),
-    .in_last       (in_last_q),
-    .tready        (axis_tready),
-    .fill_ce       (fill_ce),
-    .fill_we       (fill_we),
-    .fill_addr     (fill_addr),
-    .fill_wdata    (fill_wdata),
-    .fill_buf      (fill_buf),
-    .fill_first    (fill_first),
-    .fill_nonempty (fill_nonempty),
-    .blk_take      (blk_take),
-    .blk_ready     (blk_ready),
-    .blk_n         (blk_n),
-    .blk_mlen      (blk_mlen),
-    .blk_final_b   (blk_final_b),
-    .blk_error     (blk_error),
-    .proc_buf      (proc_buf)
+    .clk             (clk),
+    .rst_n           (rst_n_core),
+    .in_valid        (in_valid_q),
+    .in_data         (in_data_q),
+    .in_last         (in_last_q),
+    .tready          (axis_tready),
+    .fill_ce         (fill_ce),
+    .fill_we         (fill_we),
+    .fill_addr       (fill_addr),
+    .fill_wdata      (fill_wdata),
+    .fill_buf        (fill_buf),
+    .fill_first      (fill_first),
+    .first_held      (first_held),
+    .first_from_held (first_from_held),
+    .fill_nonempty   (fill_nonempty),
+    .blk_take        (blk_take),
+    .blk_ready       (blk_ready),
+    .blk_n           (blk_n),
+    .blk_mlen        (blk_mlen),
+    .blk_final_b     (blk_final_b),
+    .blk_error       (blk_error),
+    .proc_buf        (proc_buf)
   );
 
   bshe_sequencer #(
@@ -368,6 +372,8 @@ module bshe
     .blk_final_b       (blk_final_b),
     .blk_error         (blk_error),
     .fill_first        (fill_first),
+    .first_held        (first_held),
+    .first_from_held   (first_from_held),
     .cfg_lit_cost      (cfg_lit_cost),
     .cfg_cmd_cost      (cfg_cmd_cost),
     .cfg_cmap          (cfg_cmap),

@@ -513,15 +513,17 @@ module bshe_aux_tree
     end
   end
 
-  // codes for the emitter and the header
+  // block-count codes for the emitter and the header
+  // Block types have their own port, so sel 0 and 2 read zero here.
   always_comb begin
     aux_code = '0;
-    for (int t = 0; t < 4; t++) begin
-      if (aux_code_sel == 2'(t)) begin
-        for (int s = 0; s < 26; s++) begin
-          if (s < tree_size(3'(t)) && aux_code_sym == 5'(s)) begin
-            aux_code = {len_q[tree_base(3'(t)) + 8'(s)], 4'd0, code_q[7'(tree_base(3'(t)) + 8'(s))]};
-          end
+    for (int s = 0; s < 26; s++) begin
+      if (aux_code_sym == 5'(s)) begin
+        if (aux_code_sel == 2'd1) begin
+          aux_code = {len_q[14 + s], 4'd0, code_q[14 + s]};
+        end
+        if (aux_code_sel == 2'd3) begin
+          aux_code = {len_q[54 + s], 4'd0, code_q[54 + s]};
         end
       end
     end

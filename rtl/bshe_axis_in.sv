@@ -2,7 +2,7 @@
 // Entries taken at the port are written to the fill buffer in arrival order, while the meta-block's length,
 // MLEN and malformed flag are kept up to date. A finished meta-block closes the buffer until the sequencer
 // takes it, and the facts of the taken meta-block are then held for the encoder until the next take.
-// Because the port ready is registered, one entry can still arrive after a close; it waits in a skid register.
+// Because the port ready is registered, one entry can still arrive after a close, and it waits in a skid register.
 module bshe_axis_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +18,8 @@ module bshe_axis_in (
   output logic [38:0] fill_wdata,
   output logic        fill_buf,
   output logic        fill_first,
+  output logic        first_held,
+  output logic        first_from_held,
   output logic        fill_nonempty,
 
   input  logic        blk_take,
@@ -162,12 +164,16 @@ module bshe_axis_in (
 
   assign copy_length = copy_base + {2'd0, beat[31:22] & copy_mask};
 
-  // buffer write, B entries carry their command's flags in bits 36:35
+  // buffer write, with the command's flags in bits 36:35 of a B entry
   assign fill_ce = write_beat;
   assign fill_we = write_beat;
   assign fill_addr = count_q[10:0];
   assign fill_wdata = is_b ? {beat[38:37], a_explicit_q, a_final_q, beat[34:0]} : beat;
   assign fill_first = write_beat && count_q == 12'd0;
+  assign first_from_held = fill_first && use_skid;
+
+  // An entry held in the skid register is always the first of the next meta-block.
+  assign first_held = to_skid;
   assign fill_nonempty = count_q != 12'd0;
   assign blk_ready = closed_q;
 

@@ -1,5 +1,5 @@
 // AXI4-Lite registers on cfg_clk.
-// One write and one read are taken at a time: a ready pulse answers valid, the transfer completes on the next
+// One write and one read are taken at a time. A ready pulse answers valid, the transfer completes on the next
 // edge, and the response is held until it is taken. Every output comes from a register, and the core status is
 // read straight from its clk registers, since both clocks come from one source.
 module bshe_cfg (

@@ -1,5 +1,5 @@
 // Forward walk of a refinement pass.
-// Every entry gets a three-cycle slot: its symbol goes out to the lanes on the cost bus, and COST_LATENCY
+// Every entry gets a three-cycle slot, in which its symbol goes out to the lanes on the cost bus, and COST_LATENCY
 // cycles later each lane's cost comes back and enters the recurrence of the entry's category. The recurrence
 // takes one cycle to add the costs, one to find the lowest path and one to renormalize and clamp at the switch
 // cost, so a category's paths are ready again when its next entry arrives. Each position's switch bits and best
@@ -41,7 +41,7 @@ module bshe_forward
   output logic                  done
 );
 
-  // request cycle to first step cycle: one cycle on the bus, the lane latency, one boundary register
+  // request to first step, the lane latency and the boundary register
   localparam int STEP_DELAY = COST_LATENCY + 1;
   localparam int TAIL = STEP_DELAY + 7;
 
@@ -195,7 +195,7 @@ module bshe_forward
     cost_q <= lane_cost;
   end
 
-  // step, first cycle: add the costs
+  // step, adding the costs
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       path_in[k] = info_cmd_q[STEP_DELAY] ? path_cmd_q[k] : path_lit_q[k];
@@ -222,7 +222,7 @@ module bshe_forward
     end
   end
 
-  // step, second cycle: lowest path, ties to the lower lane
+  // step, lowest path with ties to the lower lane
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
@@ -273,7 +273,7 @@ module bshe_forward
     end
   end
 
-  // step, third cycle: renormalize and clamp at the switch cost
+  // step, renormalize and clamp
   assign limit = min_cmd_q ? snap_cmd_cost : snap_lit_cost;
 
   always_comb begin

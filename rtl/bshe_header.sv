@@ -165,6 +165,18 @@ module bshe_header
     return (count == 10'd0) ? 3'd0 : length;
   endfunction
 
+  // fixed code of the code-length code lengths 0 to 5 as {bits, code}, RFC 7932 section 3.5
+  function automatic logic [7:0] fixed_code(input logic [3:0] value);
+    case (value)
+      4'd0: return {3'd2, 5'd0};
+      4'd1: return {3'd4, 5'd7};
+      4'd2: return {3'd3, 5'd3};
+      4'd3: return {3'd2, 5'd2};
+      4'd4: return {3'd2, 5'd1};
+      default: return {3'd4, 5'd15};
+    endcase
+  endfunction
+
   function automatic logic [3:0] lane_of_type(input logic [11:0][3:0] lanes, input logic [3:0] number);
     logic [3:0] lane;
     lane = 4'd0;
@@ -1024,15 +1036,7 @@ module bshe_header
           value_len[j] = map_len[value[0]];
         end
         MODE_FIXED: begin
-          // fixed code of the code-length code lengths, RFC 7932 section 3.5
-          case (value)
-            4'd0: begin value_code[j] = 5'd0; value_len[j] = 3'd2; end
-            4'd1: begin value_code[j] = 5'd7; value_len[j] = 3'd4; end
-            4'd2: begin value_code[j] = 5'd3; value_len[j] = 3'd3; end
-            4'd3: begin value_code[j] = 5'd2; value_len[j] = 3'd2; end
-            4'd4: begin value_code[j] = 5'd1; value_len[j] = 3'd2; end
-            default: begin value_code[j] = 5'd15; value_len[j] = 3'd4; end
-          endcase
+          {value_len[j], value_code[j]} = fixed_code(value);
         end
         default: begin
           value_code[j] = {1'b0, value};

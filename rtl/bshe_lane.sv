@@ -94,6 +94,7 @@ module bshe_lane
   logic [2:0]       ext_slot_q2;
   logic [7:0]       ext_addr_q2;
   logic             ext_read;
+  logic [7:0]       packed_word;
   logic [7:0]       ext_word;
   logic             ext_result_valid_q;
   logic [1:0]       ext_op_q3;
@@ -330,7 +331,8 @@ module bshe_lane
   end
 
   assign ext_read = ext_read_q && ext_op_q2 != EXT_INFO;
-  assign ext_word = ext_op_q2 == EXT_CODE ? ext_addr_q2 : ext_addr_q2[4:0] == 5'd31 ? 8'(ext_addr_q2[7:5]) : {ext_addr_q2[4:0] + 5'd1, ext_addr_q2[7:5]};
+  assign packed_word = ext_addr_q2[4:0] == 5'd31 ? 8'(ext_addr_q2[7:5]) : {ext_addr_q2[4:0] + 5'd1, ext_addr_q2[7:5]};
+  assign ext_word = ext_op_q2 == EXT_CODE ? ext_addr_q2 : packed_word;
 
   always_comb begin
     case (ext_slot_q3)
@@ -345,14 +347,16 @@ module bshe_lane
   always_comb begin
     case (ext_op_q3)
       EXT_CODE: ext_result = {13'd0, ext_code};
-      EXT_PACKED: ext_result = {read_data[126:120], read_data[119:115], read_data[95:91], read_data[71:67], read_data[47:43], read_data[23:19]};
+      EXT_PACKED: ext_result = {read_data[126:120], read_data[119:115], read_data[95:91], read_data[71:67],
+                                read_data[47:43], read_data[23:19]};
       EXT_INFO: ext_result = info_data;
       default: ext_result = 32'd0;
     endcase
   end
 
   // memory port, one owner per phase
-  assign mem_ce = clearing | count_read_q | count_write_q | lookup_read | recount_read | recount_write_q | tree_ce | ext_read;
+  assign mem_ce = clearing | count_read_q | count_write_q | lookup_read | recount_read | recount_write_q | tree_ce
+                  | ext_read;
   assign mem_we = clearing | count_write_q | recount_write_q | tree_we;
 
   always_comb begin

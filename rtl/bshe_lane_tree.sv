@@ -1,8 +1,8 @@
-// Tree builder of one lane. It builds the two literal trees and the command tree from their bank 0 counts
-// in three walks over the lane memory. The first walk sums the Kraft terms of the Shannon lengths, the
-// second shortens the lengths greedily in visiting order and writes them with the packed header lengths,
-// and the third writes the canonical codes. Between walks the per-length counters are turned from length
-// counts into first codes, and at the end back into length counts for the code-length histograms.
+// Tree builder of one lane, which builds the two literal trees and the command tree from bank 0 in three
+// walks over the lane memory. The first walk sums the Kraft terms of the Shannon lengths, the second
+// shortens the lengths greedily in visiting order and writes them with the packed header lengths, and the
+// third writes the canonical codes. Per-length counters hold length counts after the second walk, first
+// codes before the third, and length counts again at the end, for the header's code-length histograms.
 module bshe_lane_tree (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,12 +39,13 @@ module bshe_lane_tree (
   logic             kraft_walk;
   logic             lengths_walk;
   logic             codes_walk;
-  logic [5:1]       valid;
+  logic [7:1]       valid;
   logic [7:0]       finished;
   logic [3:0]       length_index;
   logic             priming;
 
-  logic [4:0][3:0]  read_length;
+  logic [4:0][11:0] count_q;
+  logic [4:0][3:0]  length_q;
   logic [4:0][3:0]  count_exponent;
   logic [4:0][11:0] count_mantissa;
   logic [4:0][3:0]  shannon;
@@ -54,6 +55,8 @@ module bshe_lane_tree (
   logic [2:0][15:0] kraft;
   logic [2:0][9:0]  used_count;
   logic [2:0][9:0]  last_symbol;
+  logic [4:0][15:0] kraft_slot;
+  logic [15:0]      command_kraft;
   logic [9:0]       command_candidate;
   logic [2:0]       complex;
   logic [2:0][14:0] deficit;
@@ -65,12 +68,12 @@ module bshe_lane_tree (
   logic [14:0]      command_deficit;
   logic             command_shortens;
   logic [3:0]       command_length;
-  logic [3:0][3:0]  final_q;
+  logic [3:0][3:0]  final_length;
 
   logic [4:0][3:0]  length_next;
-  logic [4:0][3:0]  length_w;
-  logic [4:0][14:0] code_w;
-  logic [31:0]      packed_w;
+  logic [4:0][3:0]  write_length;
+  logic [4:0][14:0] write_code;
+  logic [31:0]      write_packed;
   logic [7:0][31:0] packed_low;
   logic [4:0][31:0] packed_high;
   logic [31:0]      packed_next;
@@ -144,7 +147,7 @@ module bshe_lane_tree (
   assign codes_walk = state == ST_CODES;
   assign last_step = kraft_walk | (lengths_walk & step == 2'd2) | (codes_walk & step == 2'd1);
   assign issue = issuing & step == 2'd0;
-  assign walk_end = ~issuing & valid == 5'd0;
+  assign walk_end = ~issuing & valid == 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,10 +229,10 @@ module bshe_lane_tree (
   // count of finished words is the word in that stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 5'd0;
+      valid <= 7'd0;
     end
     else begin
-      valid <= {valid[4:1], issue};
+      valid <= {valid[6:1], issue};
     end
   end
 
@@ -237,13 +240,18 @@ module bshe_lane_tree (
     if (build || walk_end) begin
       finished <= 8'd0;
     end
-    else if ((kraft_walk && valid[2]) || (lengths_walk && valid[5]) || (codes_walk && valid[3])) begin
+    else if ((kraft_walk && valid[3]) || (lengths_walk && valid[7]) || (codes_walk && valid[3])) begin
       finished <= finished + 8'd1;
     end
   end
 
-  for (genvar k = 0; k < 5; k++) begin : g_read_length
-    assign read_length[k] = read_data[24 * k + 15 +: 4];
+  always_ff @(posedge clk) begin
+    if (valid[1]) begin
+      for (int k = 0; k < 5; k++) begin
+        count_q[k] <= read_data[24 * k +: 12];
+        length_q[k] <= read_data[24 * k + 15 +: 4];
+      end
+    end
   end
 
   // Shannon lengths
@@ -251,7 +259,7 @@ module bshe_lane_tree (
     localparam int TREE = k < 2 ? k : 2;
 
     bshe_lane_normalize u_normalize (
-      .value    (read_data[24 * k +: 12]),
+      .value    (count_q[k]),
       .exponent (count_exponent[k]),
       .mantissa (count_mantissa[k])
     );
@@ -260,7 +268,7 @@ module bshe_lane_tree (
   end
 
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
+    if (valid[2]) begin
       shannon_q <= shannon;
       for (int k = 0; k < 5; k++) begin
         used_q[k] <= count_mantissa[k][11];
@@ -269,6 +277,11 @@ module bshe_lane_tree (
   end
 
   // Kraft sums, used symbols, last used symbol
+  for (genvar k = 0; k < 5; k++) begin : g_kraft
+    assign kraft_slot[k] = kraft_term(used_q[k], shannon_q[k]);
+  end
+
+  assign command_kraft = kraft_slot[2] + kraft_slot[3] + kraft_slot[4];
   assign command_candidate = used_q[4] ? {2'd2, finished} : used_q[3] ? {2'd1, finished} : {2'd0, finished};
 
   always_ff @(posedge clk) begin
@@ -277,10 +290,10 @@ module bshe_lane_tree (
       used_count <= '0;
       last_symbol <= '0;
     end
-    else if (kraft_walk && valid[2]) begin
-      kraft[0] <= kraft[0] + kraft_term(used_q[0], shannon_q[0]);
-      kraft[1] <= kraft[1] + kraft_term(used_q[1], shannon_q[1]);
-      kraft[2] <= kraft[2] + kraft_term(used_q[2], shannon_q[2]) + kraft_term(used_q[3], shannon_q[3]) + kraft_term(used_q[4], shannon_q[4]);
+    else if (kraft_walk && valid[3]) begin
+      kraft[0] <= kraft[0] + kraft_slot[0];
+      kraft[1] <= kraft[1] + kraft_slot[1];
+      kraft[2] <= kraft[2] + command_kraft;
       used_count[0] <= used_count[0] + 10'(used_q[0]);
       used_count[1] <= used_count[1] + 10'(used_q[1]);
       used_count[2] <= used_count[2] + 10'(used_q[2]) + 10'(used_q[3]) + 10'(used_q[4]);
@@ -306,8 +319,8 @@ module bshe_lane_tree (
     assign {literal_length[t], literal_deficit[t]} = shorten(deficit[t], shannon_q[t]);
   end
 
-  assign command_shannon = valid[2] ? shannon_q[2] : valid[3] ? shannon_q[3] : shannon_q[4];
-  assign command_used = valid[2] ? used_q[2] : valid[3] ? used_q[3] : used_q[4];
+  assign command_shannon = valid[3] ? shannon_q[2] : valid[4] ? shannon_q[3] : shannon_q[4];
+  assign command_used = valid[3] ? used_q[2] : valid[4] ? used_q[3] : used_q[4];
   assign {command_raw_length, command_deficit} = shorten(deficit[2], command_shannon);
   assign command_shortens = command_used & complex[2];
   assign command_length = command_shortens ? command_raw_length : 4'd0;
@@ -320,38 +333,38 @@ module bshe_lane_tree (
     end
     else if (lengths_walk) begin
       for (int t = 0; t < 2; t++) begin
-        if (valid[2] && used_q[t] && complex[t]) begin
+        if (valid[3] && used_q[t] && complex[t]) begin
           deficit[t] <= literal_deficit[t];
         end
       end
-      if ((valid[2] || valid[3] || valid[4]) && command_shortens) begin
+      if ((valid[3] || valid[4] || valid[5]) && command_shortens) begin
         deficit[2] <= command_deficit;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lengths_walk && valid[2]) begin
-      for (int t = 0; t < 2; t++) begin
-        final_q[t] <= used_q[t] && complex[t] ? literal_length[t] : 4'd0;
-      end
-      final_q[2] <= command_length;
-    end
     if (lengths_walk && valid[3]) begin
-      final_q[3] <= command_length;
+      for (int t = 0; t < 2; t++) begin
+        final_length[t] <= used_q[t] && complex[t] ? literal_length[t] : 4'd0;
+      end
+      final_length[2] <= command_length;
+    end
+    if (lengths_walk && valid[4]) begin
+      final_length[3] <= command_length;
     end
   end
 
   // Packed header lengths. Slot k's lengths of words 8g to 8g + 7 are written into word 8g + 8 + k, so
   // row k holds 4k more bits to keep them until then. The last group's rows go to words 0 to 3 in the
   // code walk.
-  assign length_next = {command_length, final_q[3], final_q[2], final_q[1], final_q[0]};
+  assign length_next = {command_length, final_length[3], final_length[2], final_length[1], final_length[0]};
 
   for (genvar k = 0; k < 5; k++) begin : g_packed
     logic [31 + 4 * k:0] row;
 
     always_ff @(posedge clk) begin
-      if (lengths_walk && valid[4]) begin
+      if (lengths_walk && valid[5]) begin
         row <= {length_next[k], row[31 + 4 * k:4]};
       end
     end
@@ -367,31 +380,33 @@ module bshe_lane_tree (
   // write data
   always_ff @(posedge clk) begin
     if (build) begin
-      code_w <= '0;
+      write_code <= '0;
     end
-    else if (lengths_walk && valid[4]) begin
-      length_w <= length_next;
-      packed_w <= packed_next;
+    else if (lengths_walk && valid[5]) begin
+      write_length <= length_next;
+      write_packed <= packed_next;
     end
     else if (codes_walk && valid[1]) begin
-      length_w <= read_length;
-      packed_w <= packed_bits(read_data);
+      write_packed <= packed_bits(read_data);
+    end
+    else if (codes_walk && valid[2]) begin
+      write_length <= length_q;
       for (int k = 0; k < 5; k++) begin
-        code_w[k] <= reverse_code(set_value[k], read_length[k]);
+        write_code[k] <= reverse_code(set_value[k], length_q[k]);
       end
     end
   end
 
   // The first four words of the code walk take the last group's packed lengths.
-  assign write = (lengths_walk & valid[5]) | (codes_walk & valid[3]);
+  assign write = (lengths_walk & valid[7]) | (codes_walk & valid[3]);
   assign mem_ce = issue | write;
   assign mem_we = write;
   assign mem_addr = write ? finished : word;
 
   always_comb begin
-    mem_wdata = packed_place(codes_walk && finished[7:2] == 6'd0 ? packed_high[finished[1:0]] : packed_w);
+    mem_wdata = packed_place(codes_walk && finished[7:2] == 6'd0 ? packed_high[finished[1:0]] : write_packed);
     for (int k = 0; k < 5; k++) begin
-      mem_wdata[24 * k +: 19] = {length_w[k], code_w[k]};
+      mem_wdata[24 * k +: 19] = {write_length[k], write_code[k]};
     end
   end
 
@@ -399,8 +414,8 @@ module bshe_lane_tree (
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       case (state)
-        ST_LENGTHS: set_index[k] = length_w[k];
-        ST_CODES: set_index[k] = read_length[k];
+        ST_LENGTHS: set_index[k] = write_length[k];
+        ST_CODES: set_index[k] = length_q[k];
         ST_STARTS: set_index[k] = length_index;
         ST_HISTOGRAM: set_index[k] = priming ? 4'd12 : length_index - 4'd1;
         default: set_index[k] = {info_item[2:0] - 3'd1, 1'b0};
@@ -456,13 +471,13 @@ module bshe_lane_tree (
     for (int k = 0; k < 5; k++) begin
       case (state)
         ST_LENGTHS: begin
-          set_write[k] = valid[5] && length_w[k] != 4'd0;
-          set_write_length[k] = length_w[k];
+          set_write[k] = valid[7] && write_length[k] != 4'd0;
+          set_write_length[k] = write_length[k];
           set_write_value[k] = set_value[k] + 13'd1;
         end
         ST_CODES: begin
-          set_write[k] = valid[1] && read_length[k] != 4'd0;
-          set_write_length[k] = read_length[k];
+          set_write[k] = valid[2] && length_q[k] != 4'd0;
+          set_write_length[k] = length_q[k];
           set_write_value[k] = set_value[k] + 13'd1;
         end
         ST_STARTS: begin

@@ -1,7 +1,7 @@
 // Reverse walk of a refinement pass.
 // Positions are visited from the last entry to the first, two cycles each. Each entry of a category gets its
 // type from the switch field and the category's current type, and is recounted into that lane. The switch
-// memory is read a word ahead; in pass 2 each word is written back with the block records once its lowest
+// memory is read a word ahead, and in pass 2 each word is written back with the block records once its lowest
 // position is done. Pass 2 also counts the block-count symbols and keeps the lanes in order of first use with a
 // move-to-front list, whose entries count the switches into their lane, so the block-type histogram needs no
 // renumbering afterwards.
@@ -57,7 +57,7 @@ module bshe_reverse
 
   localparam int COUNT_DRAIN = 8;
 
-  // cycles after the last entry read: its decision, both first blocks, then one list entry per cycle
+  // end of the walk, counted from the last entry read
   localparam int FIRST_LIT = 3;
   localparam int FIRST_CMD = 4;
   localparam int NUMBER_START = 6;
@@ -127,6 +127,8 @@ module bshe_reverse
   logic [11:0]      hit_count;
   logic             found;
   logic [1:0][CODES-1:0][11:0] count_hist_q;
+  logic [11:0] count_old;
+  logic [11:0] count_new;
   logic [3:0]  number_q;
   logic [3:0]  number_lane;
   logic [3:0]  number_lane_cmd;
@@ -196,7 +198,7 @@ module bshe_reverse
     entry_q <= {buf_rdata[38:37], buf_rdata[13:0]};
   end
 
-  // switch memory: the first two words at the start, then one word ahead after every word boundary
+  // switch memory, two words at the start and then one word ahead at each word boundary
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sw_ce <= 1'b0;
@@ -264,7 +266,7 @@ module bshe_reverse
     end
   end
 
-  // Pass 2 rewrites every field of the word: a record at the last position of a block, zero elsewhere.
+  // Pass 2 rewrites every field of the word, with a record at the last position of a block and zero elsewhere.
   always_ff @(posedge clk) begin
     if (load_word_q) begin
       word_q <= sw_rdata;
@@ -298,7 +300,7 @@ module bshe_reverse
     end
   end
 
-  // block events: a record from the walk, then the first block of each category when the walk ends
+  // block events, the records of the walk and then the first block of each category
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid_q <= 1'b0;
@@ -341,13 +343,23 @@ module bshe_reverse
     code_hot[CODES - 1] = at_least[CODES - 1];
   end
 
+  // one increment per event, so a single adder serves every count
+  always_comb begin
+    count_old = 12'd0;
+    for (int i = 0; i < CODES; i++) begin
+      count_old = count_old | (code_hot[i] ? count_hist_q[event_cmd_q][i] : 12'd0);
+    end
+  end
+
+  assign count_new = count_old + 12'd1;
+
   always_ff @(posedge clk) begin
     if (phase == PH_REV && start && pass2) begin
       count_hist_q <= '0;
     end else if (event_valid_q) begin
       for (int i = 0; i < CODES; i++) begin
         if (code_hot[i]) begin
-          count_hist_q[event_cmd_q][i] <= count_hist_q[event_cmd_q][i] + 12'd1;
+          count_hist_q[event_cmd_q][i] <= count_new;
         end
       end
     end

@@ -1,7 +1,7 @@
 // Phase control of the encoder.
 // A finished meta-block is taken from the input side with its configuration snapshot, and the phases then run
-// in order, each ending on its owners' done. The sequencer itself clears the distance memory and runs the seed:
-// it reads the buffer in interleaved segment order, sends literals and commands to their segment's lane, and
+// in order, each ending on its owners' done. The sequencer itself clears the distance memory and runs the seed.
+// It reads the buffer in interleaved segment order, sends literals and commands to their segment's lane, and
 // counts explicit distances with a read and a write per update, queueing them so that the reads can stall.
 module bshe_sequencer
   import bshe_pkg::*;
@@ -19,6 +19,8 @@ module bshe_sequencer
   input  logic [11:0]      blk_final_b,
   input  logic             blk_error,
   input  logic             fill_first,
+  input  logic             first_held,
+  input  logic             first_from_held,
 
   // configuration registers and snapshot
   input  logic [11:0]      cfg_lit_cost,
@@ -49,7 +51,7 @@ module bshe_sequencer
   input  logic [38:0]      buf_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // distance memory in CLEAR and SEED, counts in bits 11:0
+  // distance memory in CLEAR and SEED, with the counts in bits 11:0
   output logic             dist_ce,
   output logic             dist_we,
   output logic [5:0]       dist_addr,
@@ -87,7 +89,11 @@ module bshe_sequencer
   logic        clear_finished;
   logic        trees_finished;
 
-  // fill-side snapshot
+  // copies for the held first entry and the fill buffer
+  logic [11:0] held_lit_cost_q;
+  logic [11:0] held_cmd_cost_q;
+  logic [63:0] held_cmap_q;
+  logic [1:0]  held_cmode_q;
   logic [11:0] fill_lit_cost_q;
   logic [11:0] fill_cmd_cost_q;
   logic [63:0] fill_cmap_q;
@@ -221,10 +227,24 @@ module bshe_sequencer
   end
 
   // configuration snapshot
-  // The fill-side copy is taken when a meta-block's first entry is written, so that a write made for the next
-  // meta-block while this one waits in its buffer is not used for it.
+  // The registers are copied in the cycle after a meta-block's first entry is accepted. An entry that waits in
+  // the skid register while the last meta-block still fills its buffer keeps its own copy until it is written.
   always_ff @(posedge clk) begin
-    if (fill_first) begin
+    if (first_held) begin
+      held_lit_cost_q <= cfg_lit_cost;
+      held_cmd_cost_q <= cfg_cmd_cost;
+      held_cmap_q <= cfg_cmap;
+      held_cmode_q <= cfg_cmode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_from_held) begin
+      fill_lit_cost_q <= held_lit_cost_q;
+      fill_cmd_cost_q <= held_cmd_cost_q;
+      fill_cmap_q <= held_cmap_q;
+      fill_cmode_q <= held_cmode_q;
+    end else if (fill_first) begin
       fill_lit_cost_q <= cfg_lit_cost;
       fill_cmd_cost_q <= cfg_cmd_cost;
       fill_cmap_q <= cfg_cmap;
