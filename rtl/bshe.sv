@@ -5,7 +5,7 @@
 module bshe
   import bshe_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
