@@ -1,0 +1,56 @@
+# Layout settings of bshe, by stage
+
+# kit
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set threshold_flavours {L SL}
+set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_64x28}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_L
+set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+set slow_corner SS
+set fast_corner FF
+
+# floorplan
+set target_utilization 0.62
+set die_aspect 1.2
+set core_margin 2.16
+set macro_halo 1.08
+# Macro inputs need about five hold buffers each, so a band on the pin side is kept free of logic for them.
+set hold_buffers_per_input 5
+set hold_band_fill 0.5
+set pin_band_least 2.16
+set entry_channel 12.96
+set east_strip_share 0.12
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch_tracks 3
+set clock_pin_clearance 4.0
+set tap_distance 25
+
+# layers
+set signal_layers M2-M7
+set clock_trunk_layers M6-M7
+set reserved_layers {M6 M7}
+set reserved_period 4
+set reserved_phase 0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+# Strap pitches in groups of four M6 or M7 tracks; the two nets stand half a pitch apart, so each period is even.
+set vertical_strap_period 20
+set horizontal_strap_period 42
+set m8_strap_width 1.6
+set m6_links_per_strap 3
+set m9_strap_width 1.6
+set m9_strap_pitch 21.504
+
+# scan
+set max_chain_length 600
+
+# placement
+set place_density 0.70
+set setup_margin 0
