@@ -61,6 +61,8 @@ module bshe_lane
   logic [1:0][3:0][11:0] total;
   logic [2:0][3:0]  total_exponent;
   logic [2:0][11:0] total_mantissa;
+  logic [2:0][3:0]  total_exponent_q;
+  logic [2:0][11:0] total_mantissa_q;
 
   logic             lookup_read;
   logic [7:0]       lookup_addr;
@@ -212,14 +214,19 @@ module bshe_lane
     end
   end
 
-  // Totals of the cost bank for the cost unit and the tree builder. TREES reads bank 0, which is the cost
-  // bank while pass2 is low.
+  // Totals of the cost bank, normalized for the cost unit and the tree builder. They settle before each
+  // phase that reads them, and TREES reads bank 0, which is the cost bank while pass2 is low.
   for (genvar t = 0; t < 3; t++) begin : g_total
     bshe_lane_normalize u_normalize (
       .value    (total[pass2_q][t]),
       .exponent (total_exponent[t]),
       .mantissa (total_mantissa[t])
     );
+  end
+
+  always_ff @(posedge lane_clk) begin
+    total_exponent_q <= total_exponent;
+    total_mantissa_q <= total_mantissa;
   end
 
   // cost
@@ -232,8 +239,8 @@ module bshe_lane
     .cost_kind      (cost_kind),
     .cost_tree      (cost_tree),
     .cost_sym       (cost_sym),
-    .total_exponent (total_exponent),
-    .total_mantissa (total_mantissa),
+    .total_exponent (total_exponent_q),
+    .total_mantissa (total_mantissa_q),
     .lookup_read    (lookup_read),
     .lookup_addr    (lookup_addr),
     .field_slot     (cost_slot),
@@ -284,8 +291,8 @@ module bshe_lane
     .rst_n          (rst_n),
     .build          (tree_start),
     .tree_done      (tree_done),
-    .total_exponent (total_exponent),
-    .total_mantissa (total_mantissa),
+    .total_exponent (total_exponent_q),
+    .total_mantissa (total_mantissa_q),
     .mem_ce         (tree_ce),
     .mem_we         (tree_we),
     .mem_addr       (tree_addr),

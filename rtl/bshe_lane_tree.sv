@@ -30,15 +30,16 @@ module bshe_lane_tree (
   } state_t;
 
   state_t           state;
-  logic             issuing;
+  logic             fetching;
   logic [7:0]       word;
   logic [1:0]       step;
   logic             last_step;
-  logic             issue;
+  logic             fetch;
   logic             walk_end;
   logic             kraft_walk;
   logic             lengths_walk;
   logic             codes_walk;
+  logic             starts_step;
   logic [7:1]       valid;
   logic [7:0]       finished;
   logic [3:0]       length_index;
@@ -86,7 +87,6 @@ module bshe_lane_tree (
   logic [4:0]       set_write;
   logic [4:0][3:0]  set_write_length;
   logic [4:0][12:0] set_write_value;
-  logic [4:0][12:0] start_value;
   logic [2:0][12:0] run;
   logic [2:0][12:0] histogram_value;
 
@@ -145,14 +145,15 @@ module bshe_lane_tree (
   assign kraft_walk = state == ST_KRAFT;
   assign lengths_walk = state == ST_LENGTHS;
   assign codes_walk = state == ST_CODES;
-  assign last_step = kraft_walk | (lengths_walk & step == 2'd2) | (codes_walk & step == 2'd1);
-  assign issue = issuing & step == 2'd0;
-  assign walk_end = ~issuing & valid == 7'd0;
+  assign starts_step = state == ST_STARTS;
+  assign last_step = kraft_walk | ((lengths_walk | starts_step) & step == 2'd2) | (codes_walk & step == 2'd1);
+  assign fetch = fetching & step == 2'd0;
+  assign walk_end = ~fetching & valid == 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ST_IDLE;
-      issuing <= 1'b0;
+      fetching <= 1'b0;
       word <= 8'd0;
       step <= 2'd0;
       length_index <= 4'd0;
@@ -162,15 +163,15 @@ module bshe_lane_tree (
     else begin
       tree_done <= 1'b0;
       step <= last_step ? 2'd0 : step + 2'd1;
-      if (issue) begin
+      if (fetch) begin
         word <= word + 8'd1;
       end
-      if (issue && word == 8'd255) begin
-        issuing <= 1'b0;
+      if (fetch && word == 8'd255) begin
+        fetching <= 1'b0;
       end
       if (build) begin
         state <= ST_KRAFT;
-        issuing <= 1'b1;
+        fetching <= 1'b1;
         word <= 8'd0;
         step <= 2'd0;
       end
@@ -179,7 +180,7 @@ module bshe_lane_tree (
           ST_KRAFT: begin
             if (walk_end) begin
               state <= ST_LENGTHS;
-              issuing <= 1'b1;
+              fetching <= 1'b1;
               step <= 2'd0;
             end
           end
@@ -187,15 +188,15 @@ module bshe_lane_tree (
             if (walk_end) begin
               state <= ST_STARTS;
               length_index <= 4'd1;
+              step <= 2'd0;
             end
           end
           ST_STARTS: begin
-            if (length_index == 4'd12) begin
+            if (step == 2'd2 && length_index == 4'd12) begin
               state <= ST_CODES;
-              issuing <= 1'b1;
-              step <= 2'd0;
+              fetching <= 1'b1;
             end
-            else begin
+            else if (step == 2'd2) begin
               length_index <= length_index + 4'd1;
             end
           end
@@ -232,7 +233,7 @@ module bshe_lane_tree (
       valid <= 7'd0;
     end
     else begin
-      valid <= {valid[6:1], issue};
+      valid <= {valid[6:1], fetch};
     end
   end
 
@@ -397,12 +398,12 @@ module bshe_lane_tree (
     end
   end
 
-  // The first four words of the code walk take the last group's packed lengths.
   assign write = (lengths_walk & valid[7]) | (codes_walk & valid[3]);
-  assign mem_ce = issue | write;
+  assign mem_ce = fetch | write;
   assign mem_we = write;
   assign mem_addr = write ? finished : word;
 
+  // The first four words of the code walk take the last group's packed lengths.
   always_comb begin
     mem_wdata = packed_place(codes_walk && finished[7:2] == 6'd0 ? packed_high[finished[1:0]] : write_packed);
     for (int k = 0; k < 5; k++) begin
@@ -438,23 +439,24 @@ module bshe_lane_tree (
     assign set_value[k] = set_index[k][0] ? set_odd[k] : set_even[k];
   end
 
-  // first codes: a literal tree's run is its own, the command ranges share one
-  assign start_value[0] = run[0];
-  assign start_value[1] = run[1];
-  assign start_value[2] = run[2];
-  assign start_value[3] = run[2] + set_value[2];
-  assign start_value[4] = start_value[3] + set_value[3];
-
+  // First codes, one length in three cycles. A literal tree's run is its own. The command ranges share
+  // one, which takes the counts of ranges 0, 1 and 2 in turn, so each range starts after the earlier ones.
   // After the code walk a counter holds its length's last code plus one, so count(l) = end(l) - 2 end(l - 1).
   // The runs hold end(l) for the step that follows.
   always_ff @(posedge clk) begin
     if (lengths_walk) begin
       run <= '0;
     end
-    else if (state == ST_STARTS) begin
+    else if (starts_step && step == 2'd0) begin
       run[0] <= (run[0] + set_value[0]) << 1;
       run[1] <= (run[1] + set_value[1]) << 1;
-      run[2] <= (start_value[4] + set_value[4]) << 1;
+      run[2] <= run[2] + set_value[2];
+    end
+    else if (starts_step && step == 2'd1) begin
+      run[2] <= run[2] + set_value[3];
+    end
+    else if (starts_step) begin
+      run[2] <= (run[2] + set_value[4]) << 1;
     end
     else if (state == ST_HISTOGRAM) begin
       run[0] <= set_value[0];
@@ -481,9 +483,9 @@ module bshe_lane_tree (
           set_write_value[k] = set_value[k] + 13'd1;
         end
         ST_STARTS: begin
-          set_write[k] = 1'b1;
+          set_write[k] = step == 2'(k < 3 ? 0 : k - 2);
           set_write_length[k] = length_index;
-          set_write_value[k] = start_value[k];
+          set_write_value[k] = run[k < 2 ? k : 2];
         end
         ST_HISTOGRAM: begin
           set_write[k] = ~priming && k != 2 && k != 3;
@@ -493,7 +495,7 @@ module bshe_lane_tree (
         default: begin
           set_write[k] = 1'b0;
           set_write_length[k] = length_index;
-          set_write_value[k] = start_value[k];
+          set_write_value[k] = run[k < 2 ? k : 2];
         end
       endcase
     end
