@@ -167,7 +167,7 @@ Registers
 ---------
 
 Registers are 32 bits at byte addresses. A read or write at an unmapped or unaligned address gets
-SLVERR, and a write there changes nothing. ``wstrb`` selects the bytes written. Bits not listed read as
+SLVERR, and a write there changes nothing. A write to a read-only register gets OKAY and changes nothing. ``wstrb`` selects the bytes written. Bits not listed read as
 zero and ignore writes.
 
 .. list-table::
@@ -215,7 +215,8 @@ zero and ignore writes.
      - 0
      - 15:0 malformed meta-blocks (saturates)
 
-``STATUS`` and ``ERROR_COUNT`` are cleared by ``rst_n``. The other registers are cleared by
+``STATUS`` and ``ERROR_COUNT`` are cleared by ``rst_n``. A meta-block counts as written in ``STATUS``
+in the cycle after its last word is taken. The other registers are cleared by
 ``s_axil_aresetn``.
 
 Access rules
@@ -257,13 +258,14 @@ keeps running and keeps its phase through either reset.
      - 4 ``clk`` cycles
      - The input buffers, every phase of the encoder, the output stream, ``STATUS`` and ``ERROR_COUNT``.
        A meta-block in progress is lost, and output words not yet taken are dropped.
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first cycle in which ``rst_n`` is seen
-       low until 2 cycles after it is seen high.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low in the cycle after the first ``clk`` edge that
+       samples ``rst_n`` low, and stay low until 2 cycles after the first edge that samples it high.
    * - ``s_axil_aresetn``
      - 3 ``cfg_clk`` cycles
      - The AXI4-Lite state and the configuration registers. A meta-block in progress keeps its snapshot.
-     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low while it is low and in
-       the first ``cfg_clk`` cycle after.
+     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low in every ``cfg_clk``
+       cycle that starts at an edge that samples it low, and in the cycle that starts at the first edge
+       that samples it high.
 
 The first transfer after a reset may start in the first cycle in which the port's ``ready`` is high.
 

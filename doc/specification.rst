@@ -279,7 +279,9 @@ Cycle budget
 ------------
 
 The requirement is one meta-block every 36,000 core cycles at any lane count, measured as the largest
-interval between the ends of consecutive meta-blocks with the output never stalled.
+interval between the ends of consecutive meta-blocks with the output never stalled. Most phases do not
+depend on the lane count, because the lanes work side by side. The header grows with the number of literal
+and command types, and the table gives its worst case at 12 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -289,28 +291,161 @@ interval between the ends of consecutive meta-blocks with the output never stall
      - Cycles, N = 2,048
    * - Clear
      - 256 writes, lanes together
-     - 260
+     - 258
    * - Seed
-     - 1 entry per cycle, plus one stall for each pair of distances that meet
-     - 2,200
+     - 1 entry per cycle, plus one stall for each pair of distance updates that meet
+     - about 2,100
    * - Forward, two passes
-     - 3 cycles per entry
-     - 12,300
+     - ``max(N, 256)`` slots of 3 cycles
+     - 12,288
    * - Reverse and recount, two passes
      - 2 cycles per entry
-     - 8,200
+     - 8,192
    * - Trees
-     - four passes over 256 words, lanes together
-     - 2,100
+     - three walks over 256 words (1, 3 and 2 cycles a word) and the length counters, lanes together
+     - 1,608
    * - Header
-     - context map and four code lengths per cycle
-     - 4,600
+     - context map, then about four code lengths per cycle
+     - at most 4,300 at 12 lanes
    * - Data
-     - about one entry per cycle
-     - 3,000
+     - about 0.8 entries per cycle
+     - about 2,600
    * - Phase changes and pipeline fill
      -
-     - 400
-   * - Total
+     - about 100
+   * - Total at 12 lanes
      -
-     - 33,060
+     - about 31,400
+
+The bench's workload of full meta-blocks of web-like text measures 28,707 cycles at 5 lanes (``FIGURE
+metablock_cycles`` of the bench run ``workload``). Meta-blocks overlap with the fill of the next one, so
+the interval is the encoding time.
+
+Sizing
+------
+
+``LANES`` is the only sizing parameter. It was set at the trial synthesis to the count that comes nearest
+80,000 placed cells (run record 007). Each lane costs about 8,200 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Synthesized cells
+     - Placed cells
+   * - 4
+     - 68,078
+     -
+   * - 5
+     - 76,268
+     - 79,690
+   * - 6
+     - 84,639
+     - 87,818
+   * - 8
+     - 101,120
+     -
+
+``LANES`` = 5 gives 9 macros: two entry buffers, five lane memories, the switch memory and the distance
+memory.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (952 ps) clocks the core. ``cfg_clk`` (1,904 ps) clocks the AXI4-Lite interface and the
+configuration registers. It is made inside the block by a clock gate on ``clk`` that passes every other
+pulse, so both clocks are one synchronous family and nothing is asynchronous. The phase comes from the
+chip on ``cfg_phase``, which is high in the ``clk`` cycle that ends at a rising edge of the chip's
+AXI4-Lite clock. ``cfg_phase`` is registered, and the gate is enabled by the inverse of that register, so
+the gate passes the pulse at exactly that edge. Enabling it with the register itself would put
+``cfg_clk`` one ``clk`` cycle late, in antiphase to the chip's clock (item S2 of the design review).
+Neither reset touches the divider.
+
+In the SDC, ``cfg_clk`` is a generated clock on the gate's output with edges 1, 2 and 5 of ``clk``.
+AXI4-Lite port delays are given against ``cfg_clk``, and every other port against ``clk``. Paths between
+the two clocks are timed as ordinary synchronous paths of one ``clk`` period.
+
+Both resets are synchronous and active low, and the interface page gives their minimum lengths and what
+they clear. ``rst_n`` is registered twice before it reaches the units, and a registered port enable holds
+``s_axis_tready`` and ``m_axis_tvalid`` low from the first cycle in which the reset is seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Case analysis
+   * - ``func``
+     - ``clk`` 952 ps, ``cfg_clk`` 1,904 ps
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. In shift mode every clock gate is held
+open by ``test_mode`` on its test enable, so ``cfg_clk`` runs at the shift rate.
+
+Scan
+----
+
+Scan is full and inserted after synthesis. Every flip-flop is swapped for a scan flip-flop after the
+floorplan, so that placed timing includes them, and the chains are stitched by location after the first
+global placement. The RTL has 32 scan chains, which is fixed at RTL freeze. At 5 lanes they hold about
+490 flip-flops each, below the limit of 600. ``scan_en`` is buffered by the placer as an ordinary
+high-fanout net.
+
+Floorplan
+---------
+
+The die is a 1.2 : 1 rectangle. Its size follows from 62% utilization, taken as the standard-cell area of
+the synthesized netlist plus the macro area, over the core area, with the placement padding excluded. At
+5 lanes the cells take about 10,600 um2 and the macros 15,289 um2, so the core is 224.4 x 186.3 um and
+the die 228.7 x 190.6 um (run record 007).
+
+The macros' pins are all on one edge, on M4, and the macros stand upright.
+
+- West. The two entry buffers stand against the west edge with their pin edges facing each other across
+  a 13 um channel, which holds the fill and read logic. The input stream pins are on the west edge.
+- Middle. The lane memories stand in two rows, three in the north row and two in the south, each with its
+  lane logic on its pin side (west). The forward and reverse units and the sequencer sit in the channel
+  between the rows, which is about 17 um high.
+- East. The switch memory closes the rows. The distance memory sits at the east edge beside the aux tree
+  builder, the header writer, the emitter and the packer, and the output stream pins are on the east
+  edge.
+- North. The AXI4-Lite pins, ``cfg_phase`` and ``bshe_cfg``. South. ``clk`` in the middle, ``rst_n``
+  and the scan pins.
+
+Every macro has a 1.08 um halo and, on its pin side, a band of free rows sized for five hold buffers on
+each input. The plan's two rows were drawn for 7 or more lanes at the planned cell area. With the measured
+cell area the core is taller than planned, and at 5 lanes the two rows still fit.
+
+Product rules
+-------------
+
+The product's three manufacturability rules are applied by script to the installed kit at build time,
+and every run reports their figures, which must all be zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Implementation
+     - Figure
+   * - (a) clock nets above the leaf level on M6 and M7 only
+     - layer range M6 to M7 for the clock trunk, trunk buffers placed under its wires
+     - non-leaf clock wire off M6/M7 (um)
+   * - (b) one site of padding on each side of cells with five or more signal pins
+     - cells found by query in the libraries (scan flip-flops, clock gates, complex AOI and OAI), padding
+       set before every legalization
+     - padding violations
+   * - (c) every fourth M6 and M7 track free of block wiring
+     - routing obstructions on those tracks, and power links on M6 and M7 placed on free tracks
+     - shapes on reserved tracks
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps, and M8 and M9 straps that are the block's supply pins. M6 and M7
+carry only minimum-width links between M5 and M8, each on a free track, so that the reserved tracks stay
+clear. Static IR drop is at most 2% on each rail, with the macro power of the requirements (1.8 mW for
+each 256x128, 2.0 mW for each 2048x39 and 0.4 mW for the 64x28).
