@@ -267,13 +267,19 @@ module bshe_reverse
   end
 
   // Pass 2 rewrites every field of the word, with a record at the last position of a block and zero elsewhere.
+  // Each field is written under a compare of its own, because Yosys turns a write at a variable part-select
+  // into a select at a negative offset, which Verilator reads from bit 0.
   always_ff @(posedge clk) begin
     if (load_word_q) begin
       word_q <= sw_rdata;
     end else if (swap_q) begin
       word_q <= next_word_q;
     end else if (dec_valid_q && pass2) begin
-      word_q[16 * dec_pos_q[2:0] +: 16] <= record ? {1'b1, cur, run[10:0] - 11'd1} : 16'd0;
+      for (int j = 0; j < 8; j++) begin
+        if (dec_pos_q[2:0] == 3'(j)) begin
+          word_q[16 * j +: 16] <= record ? {1'b1, cur, run[10:0] - 11'd1} : 16'd0;
+        end
+      end
     end
   end
 
