@@ -278,10 +278,16 @@ module bshe_lane
 
   assign recount_read = slot_q2 & recount_clearing;
 
+  // Each bank is cleared under its own select, since Yosys reads a variable part-select write as a select at a
+  // negative offset, which Verilator places at bit 0.
   always_comb begin
     recount_wdata = read_data;
     for (int k = 0; k < 5; k++) begin
-      recount_wdata[24 * k + 12 * (pass2_q ? 0 : 1) +: 12] = 12'd0;
+      if (pass2_q) begin
+        recount_wdata[24 * k +: 12] = 12'd0;
+      end else begin
+        recount_wdata[24 * k + 12 +: 12] = 12'd0;
+      end
     end
   end
 
