@@ -295,6 +295,48 @@ def insert_only_groups():
     return groups
 
 
+def long_distance_group():
+    """Distance codes 46 and 47, whose extra bits reach bit 15, then a distance tree of one symbol."""
+    builder = GroupBuilder("long distances", seed=15)
+    generator = random.Random(16)
+    text = web_text(1201, 300)
+
+    # copies of 2,117 bytes build a history of 256 kB in a few hundred entries
+    commands = [Command(text[:200], 2117, 150, distance_mode="explicit")]
+    for _ in range(120):
+        distance = generator.choice((generator.randrange(45, 61), generator.randrange(61, 4000)))
+        commands.append(Command(b"", 2117, distance, distance_mode="explicit"))
+    for distance in (180000, 240000, 50, 229373, 163837):
+        commands.append(Command(text[200 + generator.randrange(50):][:2], 9, distance, distance_mode="explicit"))
+    builder.add(commands, Config())
+
+    # Every explicit distance has code 23, which the meta-block before also used, so the distance tree
+    # has one symbol and no length of the earlier tree may survive into it.
+    builder.add([Command(text[250:255], 6, 50, distance_mode="explicit"),
+                 Command(text[255:257], 4, 52, distance_mode="explicit"),
+                 Command(text[257:260], 12, 57, distance_mode="explicit")], Config())
+    return builder.finish()
+
+
+def distance_code_group():
+    """Every distance code from 16 to 63 twice, with random 24-bit extra fields, which no decoder can follow."""
+    builder = GroupBuilder("distance codes 16 to 63", seed=17)
+    generator = random.Random(18)
+    text = web_text(1202, 400)
+    commands = [Command(text[:40], 8, 30, distance_mode="explicit")]
+    for index in range(96):
+        commands.append(Command(text[40 + 2 * index:][:generator.randrange(3)], generator.randrange(4, 40),
+                                generator.randrange(1, 48), distance_mode="explicit"))
+    words = builder.serializer.meta_block(commands, 0)
+    places = [index + 1 for index, word in enumerate(words) if entries.decode(word).kind == entries.COMMAND_A]
+    # the second round sets bit 15 of every extra field
+    for count, index in enumerate(places[1:]):
+        words[index] = entries.command_b(16 + count % 48, generator.getrandbits(24) | (count // 48) << 15)
+    builder.add_words(words, Config())
+    builder.decodable = False
+    return builder.finish()
+
+
 def review():
     groups = tree_size_groups()
     groups.append(first_lane_group())
@@ -303,6 +345,8 @@ def review():
     groups += short_after_long_groups([100, 1])
     groups.append(equal_distance_group())
     groups += insert_only_groups()
+    groups.append(long_distance_group())
+    groups.append(distance_code_group())
     return groups
 
 
