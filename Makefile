@@ -8,6 +8,7 @@
 # ---------------------------------------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/signoff_tools.mk
 
 LANES ?= 5
 RTL_FILES ?= rtl/files.f
@@ -19,8 +20,9 @@ SDC_FUNC = constraints/func.sdc
 SDC_SHIFT = constraints/shift.sdc
 
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e '/^[+-]/d' $(RTL_FILES) 2>/dev/null)
-FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/padding.tcl $(SDC_FUNC)
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) TOP=bshe SDC=$(SDC_FUNC)
+FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/padding.tcl $(SDC_FUNC) $(PNR_HOOKS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) TOP=bshe SDC=$(SDC_FUNC) \
+	LAYOUT_HOOKS=$(PNR_HOOKS)
 DFM_CHECK = DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(FLOW_DIR)/reports/$(basename $(notdir $@))_dfm.txt \
 	$(PNR) scripts/dfm_check.tcl > $(FLOW_DIR)/$(basename $(notdir $@))_dfm.log 2>&1 \
 	|| { tail -n 12 $(FLOW_DIR)/$(basename $(notdir $@))_dfm.log; exit 1; }
@@ -78,13 +80,59 @@ $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
 	$(DFM_CHECK)
 	@cat $(FLOW_DIR)/reports/detail_place_figures.txt
 
-.PHONY: synth floorplan scan global_place detail_place place floorplan-check flow-images flow-clean
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/detail_place.odb FORCE
+	$(call checksums,$(FLOW_DIR)/detail_place.def $(FLOW_COMMON) flow/cts.tcl flow/figures.tcl scripts/dfm_check.tcl)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/detail_place.odb $(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/cts.log; exit 1; }
+	$(DFM_CHECK)
+	@cat $(FLOW_DIR)/reports/cts_figures.txt $(FLOW_DIR)/reports/cts_clocks.txt
+
+$(FLOW_DIR)/global_route.inputs: $(FLOW_DIR)/cts.odb FORCE
+	$(call checksums,$(FLOW_DIR)/cts.def $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl flow/figures.tcl \
+		scripts/dfm_check.tcl)
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.inputs
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/cts.odb $(PNR) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/global_route.log; exit 1; }
+	$(DFM_CHECK)
+	@cat $(FLOW_DIR)/reports/global_route_figures.txt
+
+$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/global_route.odb FORCE
+	$(call checksums,$(FLOW_DIR)/global_route.def $(FLOW_COMMON) flow/detail_route.tcl flow/figures.tcl \
+		scripts/dfm_check.tcl)
+
+# The router's database and DEF are the final ones; the sign-off reads the DEF.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.inputs
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/global_route.odb $(PNR) flow/detail_route.tcl > $(FLOW_DIR)/detail_route.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/detail_route.log; exit 1; }
+	$(DFM_CHECK)
+	@cat $(FLOW_DIR)/reports/detail_route_figures.txt $(FLOW_DIR)/reports/detail_route_route.txt
+
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/final.odb FORCE
+	$(call checksums,$(FLOW_DIR)/final.def $(FLOW_COMMON) flow/eco.tcl flow/clock_nets.tcl flow/figures.tcl \
+		scripts/dfm_check.tcl)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/final.odb $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/eco.log; exit 1; }
+	$(DFM_CHECK)
+	@cat $(FLOW_DIR)/reports/eco_figures.txt $(FLOW_DIR)/reports/eco_route.txt
+
+.PHONY: synth floorplan scan global_place detail_place place cts global_route detail_route route eco floorplan-check \
+	flow-images flow-clean
 synth: $(FLOW_DIR)/synth/bshe.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 global_place: $(FLOW_DIR)/global_place.odb
 detail_place: $(FLOW_DIR)/detail_place.odb
 place: detail_place
+cts: $(FLOW_DIR)/cts.odb
+global_route: $(FLOW_DIR)/global_route.odb
+detail_route: $(FLOW_DIR)/final.odb
+route: detail_route
+eco: $(FLOW_DIR)/eco.odb
 
 # floorplan and scan targets on the placed design, for CI
 floorplan-check: $(FLOW_DIR)/detail_place.odb
@@ -99,3 +147,10 @@ flow-images: $(FLOW_DIR)/detail_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------------------------------------
+# Tests and CI
+# ---------------------------------------------------------------------------------------------------------
+
+include mk/handoff.mk
+include mk/ci.mk

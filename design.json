@@ -50,8 +50,10 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases"
     ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

@@ -11,6 +11,39 @@ proc snap {value step} {
     expr {floor($value / $step + 1e-6) * $step}
 }
 
+# Snaps to a row at which the macro's pins lie on the tracks of their layer, for the router's access to them. The
+# search goes down from the value, or up for a macro against the south edge.
+proc pin_row {inst value {direction -1}} {
+    global dbu row_height
+    set block [ord::get_db_block]
+    set layer ""
+    foreach term [[$inst getMaster] getMTerms] {
+        if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+        set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+        set layer [$box getTechLayer]
+        set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+    }
+    if {$layer eq "" || [$layer getDirection] ne "HORIZONTAL"} {
+        error "macros: [$inst getName] has no pins on a horizontal layer"
+    }
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set step [expr {round($row_height * $dbu)}]
+    set y [expr {round([snap $value $row_height] * $dbu)}]
+    if {$direction > 0 && $y < round($value * $dbu)} {
+        incr y $step
+    }
+    for {set rows 0} {$rows < $pitch} {incr rows} {
+        if {($y + $offset - $origin) % $pitch == 0} {
+            return [expr {$y / double($dbu)}]
+        }
+        incr y [expr {$direction * $step}]
+    }
+    error "macros: no row puts the pins of [$inst getName] on tracks"
+}
+
 # macros by function
 set entry_buffers {}
 set lanes {}
@@ -45,10 +78,10 @@ proc macro_size {inst} {
 lassign [macro_size [lindex $entry_buffers 0]] buffer_width buffer_height
 set buffer_y [expr {$core_y0 + ($core_y1 - $core_y0 - $buffer_height) / 2}]
 place_macro -macro_name [[lindex $entry_buffers 0] getName] -orientation MY -exact \
-    -location [list [snap $core_x0 $site_width] [snap $buffer_y $row_height]]
+    -location [list [snap $core_x0 $site_width] [pin_row [lindex $entry_buffers 0] $buffer_y]]
 set second_x [expr {$core_x0 + $buffer_width + $entry_channel}]
 place_macro -macro_name [[lindex $entry_buffers 1] getName] -orientation R0 -exact \
-    -location [list [snap $second_x $site_width] [snap $buffer_y $row_height]]
+    -location [list [snap $second_x $site_width] [pin_row [lindex $entry_buffers 1] $buffer_y]]
 set west_end [expr {$second_x + $buffer_width}]
 
 # east: distance memory against the edge, the output logic in a strip beside it
@@ -57,7 +90,7 @@ set east_strip [expr {$east_strip_share * ($core_x1 - $core_x0)}]
 set east_start [expr {$core_x1 - $east_strip}]
 place_macro -macro_name [$distance_memory getName] -orientation R0 -exact \
     -location [list [snap [expr {$core_x1 - $distance_width}] $site_width] \
-                   [snap [expr {($core_y0 + $core_y1 - $distance_height) / 2}] $row_height]]
+                   [pin_row $distance_memory [expr {($core_y0 + $core_y1 - $distance_height) / 2}]]]
 
 # middle: lane rows and the switch memory closing them, one column each with its lane logic in the channel to the west
 lassign [macro_size [lindex $lanes 0]] lane_width lane_height
@@ -77,12 +110,12 @@ foreach lane $lanes {
     }
     set x [expr {$west_end + ($column + 1) * $column_pitch - $lane_width}]
     place_macro -macro_name [$lane getName] -orientation R0 -exact \
-        -location [list [snap $x $site_width] [snap $y $row_height]]
+        -location [list [snap $x $site_width] [pin_row $lane $y [expr {$index < $north_count ? -1 : 1}]]]
     incr index
 }
 set x [expr {$west_end + ($north_count + 1) * $column_pitch - $lane_width}]
 place_macro -macro_name [$switch_memory getName] -orientation R0 -exact \
-    -location [list [snap $x $site_width] [snap [expr {($core_y0 + $core_y1 - $lane_height) / 2}] $row_height]]
+    -location [list [snap $x $site_width] [pin_row $switch_memory [expr {($core_y0 + $core_y1 - $lane_height) / 2}]]]
 
 # fix, and keep a band on each pin side for the hold buffers to come
 set band_report [open $report_dir/floorplan_macros.txt w]

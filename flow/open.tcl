@@ -5,6 +5,10 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
+# The router's own commands, where a stage needs one, come from the tool's hook file.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 # libraries, slow corner for setup and fast corner for hold
 define_corners slow fast

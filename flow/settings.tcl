@@ -33,6 +33,8 @@ set tap_distance 25
 # layers
 set signal_layers M2-M7
 set clock_trunk_layers M6-M7
+# A clock trunk's via stack to a cell pin may step aside this far, in microns, on the layers between.
+set pin_access_reach 1.0
 set reserved_layers {M6 M7}
 set reserved_period 4
 set reserved_phase 0
@@ -54,3 +56,20 @@ set max_chain_length 600
 # placement
 set place_density 0.70
 set setup_margin 0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_root_clearance 1.5
+set hold_margin 10
+
+# routing
+# Fill of each threshold flavour, since a filler takes the implant of its neighbours.
+set fill_cells [concat {*}[lmap flavour $threshold_flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# routed repair
+set eco_setup_margin 10
+set eco_hold_margin 10

@@ -1,3 +1,10 @@
 run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
 007,2026-12-23,9d76238,5,detail_place,71.1,0.0,-11.6,,,10622.0,79690,trial placement; ideal clocks
 007,2026-12-23,9d76238,6,detail_place,59.2,0.0,-13.6,,,13271.2,87818,trial placement; ideal clocks
+008,2026-12-23,262674e,5,cts,53.9,0.0,10.0,,,12612.3,83280,SRAM clock pins left to the tree builder (kept); flow scripts uncommitted
+008,2026-12-23,262674e,5,cts,39.0,0.0,10.0,,,12645.0,83578,SRAM clock pins hung on copied leaf buffers after the tree (dropped)
+009,2026-12-23,ebf6fb4,5,detail_route,,,,0,,12701.5,84382,stopped at DRT-0073: 1300 SRAM pins off the M4 tracks
+010,2026-12-23,ebf6fb4,5,detail_route,,,,0,0,12701.5,84382,rule (a) failed: 145.5 um of non-leaf clock wire off M6/M7
+011,2026-12-23,ebf6fb4,5,global_route,40.8,0.0,10.0,0,,12697.0,84344,trunk nets kept to M6-M7; estimates
+011,2026-12-23,ebf6fb4,5,detail_route,59.9,0.0,2.7,0,0,12697.0,84344,final.def; extracted; DFM 0/0/0
+011,2026-12-23,ebf6fb4,5,eco,60.4,0.0,12.2,0,0,12834.0,86170,routed repair on final.odb; 1826 hold buffers

@@ -82,19 +82,50 @@ foreach layer [$tech getLayers] {
         lappend trunk_layers [$layer getName]
     }
 }
+# The tracks of M2 to M7 share no grid, so the via stack from the trunk down to a cell pin steps aside on the
+# layers between. Wire that lies wholly within reach of one of the net's own pins is counted as such a stack.
+set reach [expr {round($pin_access_reach * $dbu)}]
 set off_layer_dbu 0
+set stack_dbu 0
 set routed_non_leaf 0
+set off_layer_nets {}
 foreach net $non_leaf {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed_non_leaf
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach term [$net getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     set shape [odb::dbShape]
     while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getName] ni $trunk_layers} {
-            incr off_layer_dbu [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+        if {[[$shape getTechLayer] getName] in $trunk_layers} continue
+        set length [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+        set stack 0
+        foreach pin $pins {
+            lassign $pin x0 y0 x1 y1
+            if {[$shape xMin] >= $x0 - $reach && [$shape xMax] <= $x1 + $reach &&
+                [$shape yMin] >= $y0 - $reach && [$shape yMax] <= $y1 + $reach} {
+                set stack 1
+                break
+            }
+        }
+        if {$stack} {
+            incr stack_dbu $length
+        } else {
+            incr off_layer_dbu $length
+            dict incr off_layer_nets [$net getName] $length
         }
     }
 }
@@ -269,10 +300,15 @@ set lines [list \
     [format "non_leaf_clock_nets %d" [llength $non_leaf]] \
     [format "non_leaf_clock_nets_routed %d" $routed_non_leaf] \
     [format "non_leaf_clock_wire_off_M6_M7_um %.3f" $clock_figure] \
+    [format "non_leaf_clock_pin_stack_wire_um %.3f" [expr {$stack_dbu / double($dbu)}]] \
     [format "padded_cells_checked %d" $padded_count] \
     [format "padding_violations %d" $padding_violations] \
     [format "reserved_tracks %s" [join [lmap layer_name $reserved_layers {format "%s:%d" $layer_name [llength [lindex [dict get $reserved $layer_name] 2]]}] " "]] \
     [format "shapes_on_reserved_tracks %d" $track_shapes]]
+if {$off_layer_dbu} {
+    set worst [lrange [lsort -integer -decreasing -stride 2 -index 1 $off_layer_nets] 0 9]
+    lappend lines "clock wire examples: [dict map {name length} $worst {format %.3f [expr {$length / double($dbu)}]}]"
+}
 if {$padding_violations} {
     lappend lines "padding examples: $padding_examples"
 }

@@ -1,0 +1,76 @@
+# Clock tree, then timing and hold repair with the tree's latencies
+
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/figures.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# tree
+# The platform's clock wire estimate is far above the trunk and leaf layers, so the tree is sized on M5's values.
+# Non-leaf nets keep to M6 and M7 by the clock layer range that the floorplan stores.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+report_cts -out_file $report_dir/cts_tree.txt
+
+# root buffer at the clock pin
+set clock_port [$block findBTerm clk]
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set root [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$root getMaster] getWidth]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMin] + round($clock_root_clearance * $dbu)}]
+$root setLocation $root_x $root_y
+detailed_placement
+
+# SRAM clock pins
+# The tree builder gives each SRAM a leaf buffer of its own beside the register leaves of one branch, so the
+# SRAMs hang on the register tree at the registers' level. Any other outcome stops the stage.
+set sram_report [open $report_dir/cts_sram_clocks.txt w]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set leaf [[$inst findITerm clk] getNet]
+    set driver [[$leaf getFirstOutput] getInst]
+    set branch [[$driver findITerm A] getNet]
+    set register_leaves 0
+    foreach iterm [$branch getITerms] {
+        set sibling [$iterm getInst]
+        if {[$iterm isOutputSignal] || $sibling eq $driver} continue
+        foreach output [$sibling getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[[$load getInst] findITerm SI] ne "NULL"} {
+                    incr register_leaves
+                    break
+                }
+            }
+        }
+    }
+    puts $sram_report [format "%s leaf %s branch %s register_leaves_beside %d" [$inst getName] [$driver getName] \
+        [$branch getName] $register_leaves]
+    if {[llength [$leaf getITerms]] != 2 || [$branch getName] eq "clk"} {
+        error "cts: [$inst getName] is not on a leaf buffer of its own under the register tree"
+    }
+}
+close $sram_report
+
+# constraints with the built tree
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+write_figures cts_built
+
+# repair at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_check.txt
+estimate_parasitics -placement
+write_figures cts
+write_clock_figures cts
+
+# supply pins of the cells added in this stage
+global_connect
+write_db $flow_dir/cts.odb
+write_def $flow_dir/cts.def

@@ -1,0 +1,73 @@
+# Repair on the routed database: the last setup, hold and limit misses, routed again where cells changed
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/clock_nets.tcl
+set block [ord::get_db_block]
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+write_figures eco_before
+
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair at both corners
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move, so the routed neighbourhood stays as it is.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] cells new or resized"
+
+# Wires of every net on a changed cell are taken up and routed again.
+set rerouted {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getId]]} continue
+        dict set rerouted [$net getId] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+route_on_layers [get_nets [lmap net [clock_trunk_nets] {$net getName}]] $clock_trunk_layers
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
+
+# fill and the database
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/eco_check.txt
+write_db $flow_dir/eco.odb
+write_def $flow_dir/eco.def
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+write_figures eco
+write_clock_figures eco
+write_route_figures eco $antennas

@@ -1,0 +1,35 @@
+# Timing views of the final layout at one corner: a Liberty model of the block, or the constraints as applied
+# Environment: PLATFORM_DIR, DEF, SPEF, CORNER (SS, TT or FF), SDC, and LIBERTY or SDC_OUT (outputs)
+# Run one corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+
+source [file dirname [info script]]/../flow/settings.tcl
+foreach flavour $threshold_flavours {
+    set vt [dict get {L LVT SL SLVT R RVT} $flavour]
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_$::env(CORNER)_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_$::env(CORNER)_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+read_lef $tech_lef
+foreach flavour $threshold_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+if {[info exists ::env(LIBERTY)]} {
+    write_timing_model -library_name bshe_$::env(CORNER) -cell_name bshe $::env(LIBERTY)
+}
+if {[info exists ::env(SDC_OUT)]} {
+    write_sdc -map_hpins $::env(SDC_OUT)
+}
