@@ -394,13 +394,31 @@ global placement. The RTL has 32 scan chains, which is fixed at RTL freeze. At 5
 490 flip-flops each, below the limit of 600. ``scan_en`` is buffered by the placer as an ordinary
 high-fanout net.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ebf6fb4 with ``LANES`` = 5 and 32 scan chains. The outline is frozen with it,
+at what 62% utilization gave for the frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 229.392 x 191.16 um, 43,850.6 um2
+   * - Core
+     - 225.072 x 186.84 um
+
+The sign-off configuration holds ``die_area_um2`` to at most 43,851. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 
 The die is a 1.2 : 1 rectangle. Its size follows from 62% utilization, taken as the standard-cell area of
 the synthesized netlist plus the macro area, over the core area, with the placement padding excluded. At
-5 lanes the cells take about 10,600 um2 and the macros 15,289 um2, so the core is 224.4 x 186.3 um and
-the die 228.7 x 190.6 um (run record 007).
+5 lanes the cells take about 10,600 um2 and the macros 15,289 um2, which gives the frozen outline above.
 
 The macros' pins are all on one edge, on M4, and the macros stand upright.
 
