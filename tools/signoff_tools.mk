@@ -1,5 +1,9 @@
 # Tool commands of the project's own checks: the scan shift simulation and the equivalence job
 
+# The Makefile may read this file ahead of mk/handoff.mk, so the folders that the rules below name are set here too.
+HANDOFF_DIR ?= build/handoff
+CHECK_DIR ?= build/checks
+
 # simulation of the scan shift testbench, four-state and without timing
 SIM_TOOL ?= poppy
 SCAN_SIM = $(SIM_TOOL) sim -nospecify --top scan_shift_tb -f
@@ -46,7 +50,7 @@ $(if $(wildcard $(EQUIV_HINTS)),hints: ['in/stages'])
 endef
 export equivalence_job
 
-$(CHECK_DIR)/equivalence.pass: $(EQUIV_NETLIST) $(EQUIV_RTL) scripts/drop_port.py
+$(CHECK_DIR)/equivalence.pass: $(EQUIV_NETLIST) rtl/files.f $(wildcard rtl/*.sv) scripts/drop_port.py
 	@mkdir -p $(dir $@)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in/lib
 	for lib in $(EQUIV_LIBS); do \
