@@ -32,6 +32,9 @@ MACRO_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
 PICTURE_LAYERS = 100/0 20/0 30/0 40/0 50/0 60/0 70/0 235/0
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF)
 
+# Every stage writes its DEF beside its database.
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
 # GDS
 # The kit's SRAMs have no layout, so their cells stay empty and sign-off takes them as black boxes.
 $(HANDOFF_DIR)/bshe.gds: $(FINAL_DEF) scripts/gds_merge.py
@@ -79,9 +82,13 @@ $(HANDOFF_DIR)/bshe_%.sdc: $(HANDOFF_DIR)/bshe.spef constraints/%.sdc scripts/ti
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,bshe.gds bshe.lef bshe_pins.tsv bshe.v bshe.spef bshe.png) \
 	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bshe_$(corner).lib) $(foreach mode,$(MODES),$(HANDOFF_DIR)/bshe_$(mode).sdc)
 
-.PHONY: handoff gds
+.PHONY: handoff gds picture
 handoff: $(HANDOFF_VIEWS)
 gds: $(HANDOFF_DIR)/bshe.gds
+
+# the README's picture, committed
+picture: $(HANDOFF_DIR)/bshe.png
+	cp $< runs/layout.png
 
 # own checks
 # Each check leaves its report, and a .pass file only when it passes.
@@ -140,6 +147,6 @@ power-sources: $(FLOW_DIR)/floorplan.def
 # the own checks where the command fails.
 .PHONY: signoff signoff-run
 signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
-	signoff run signoff/bshe.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS)
 
 signoff: signoff-run own-checks
