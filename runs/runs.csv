@@ -10,3 +10,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 011,2026-12-23,ebf6fb4,5,eco,60.4,0.0,12.2,0,0,12834.0,86170,routed repair on final.odb; 1826 hold buffers
 012,2026-12-23,ebf6fb4,5,signoff,67.9,0.0,1.2,0,24,12698.1,84369,whole sign-off: fails ir 2.72%, drc V7.M7.EN.1, port_buffers, record
 013,2026-12-23,1eed004,5,detail_route,,,,,,,84344,own checks on final.def: clock figures SLVT scan equivalence pass; each seen to fail on a bad input
+014,2026-12-24,6b56964,12,bench,,,,,,,,workload at 12 lanes in a scratch copy: 28568 cycles a meta-block
