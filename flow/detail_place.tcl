@@ -3,6 +3,8 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/figures.tcl
 
+# A buffer on each port that switches, so that no port meets logic directly.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

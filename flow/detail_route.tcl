@@ -31,4 +31,7 @@ write_def $flow_dir/final.def
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 write_figures detail_route
 write_clock_figures detail_route
-write_route_figures detail_route $antennas
+# The router's own count of what it left, which stops the stage
+if {[write_route_figures detail_route $antennas] > 0} {
+    error "detailed route: violations left, see $report_dir/detail_route_drc.rpt"
+}

@@ -70,4 +70,6 @@ write_def $flow_dir/eco.def
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 write_figures eco
 write_clock_figures eco
-write_route_figures eco $antennas
+if {[write_route_figures eco $antennas] > 0} {
+    error "routed repair: violations left, see $report_dir/eco_drc.rpt"
+}

@@ -118,4 +118,5 @@ proc write_route_figures {stage antennas} {
         puts "$stage $line"
     }
     close $out
+    return [expr {$violations + $antennas}]
 }

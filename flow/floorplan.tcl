@@ -22,18 +22,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-# The die is 1.2:1, so the core is that less the margin on each side.
-set a $die_aspect
-set b [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * $a)}]
-set core_width [expr {$die_aspect * $core_height + $b}]
-set rows [expr {round($core_height / $row_height)}]
-set sites [expr {round($core_width / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The outline is frozen at what 62% utilization gave for the frozen RTL, so later buffers and repairs move it
+# no more. The core is the die less the margin on each side.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "floorplan: a core of $core_width x $core_height um is no whole number of sites and rows"
+}
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -68,7 +68,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cut pitches keep the V6 and V8 arrays at the spacing of the kit's rules, which the generator's default misses.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+# The M7 links end at the edge of the outermost M8 straps, so the V7 arrays keep one row back from a full
+# strap to leave the links their end enclosure.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows $v7_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins on M4, joined to the M5 straps that cross them
@@ -77,6 +79,116 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 file delete -force $report_dir/floorplan_failed_vias.txt
 pdngen -failed_via_report $report_dir/floorplan_failed_vias.txt
+
+# Dense grid over the small macro
+# The 64x28 takes its supply through thin M4 pin stripes, and the core straps cross it only three times a net,
+# so the drop at its pins was over the limit. It gets M5 straps at a tight pitch across its pins and M6 links
+# on free tracks across it, joined to the core grid by the V5 below and by V6 to the M7 links over it.
+set tech [[ord::get_db] getTech]
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set single_v4 [$tech findVia VIA45]
+set single_v6 [$tech findVia VIA67]
+set m5_half [expr {round($m5_strap_width * $dbu / 2)}]
+set link_half [expr {round($link_width * $dbu / 2)}]
+set m5_tracks [track_coordinates M5]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $dense_grid_macros} continue
+    set box [$inst getBBox]
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    set stripes {}
+    foreach term [[$inst getMaster] getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} continue
+        set net [[$inst findITerm [$term getName]] getNet]
+        foreach pin [$term getMPins] {
+            foreach shape [$pin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M4"} continue
+                set rect [odb::Rect]
+                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $rect
+                lappend stripes [list $net [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    # M5 straps across the pins, clear of the core straps
+    set core_straps {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [$wire getTechLayer] eq $m5} {
+                    lappend core_straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                }
+            }
+        }
+    }
+    # Each via lands wholly on its pin stripe, since the macro's M4 obstruction lies around the stripes.
+    foreach via_box [$single_v4 getBoxes] {
+        if {[[$via_box getTechLayer] getName] eq "M4"} {
+            set via_half [expr {[$via_box getDX] / 2}]
+        }
+    }
+    set pins_x0 [tcl::mathfunc::max {*}[lmap stripe $stripes {lindex $stripe 1}]]
+    set pins_x1 [tcl::mathfunc::min {*}[lmap stripe $stripes {lindex $stripe 3}]]
+    set pitch [expr {round($dense_strap_pitch * $dbu)}]
+    set last -1000000
+    set count 0
+    foreach x $m5_tracks {
+        if {$x - $via_half < $pins_x0 || $x + $via_half > $pins_x1 || $x - $last < $pitch} continue
+        set clear 1
+        foreach core_x $core_straps {
+            if {abs($x - $core_x) < $pitch} {
+                set clear 0
+            }
+        }
+        if {!$clear} continue
+        set net [$block findNet [lindex {VDD VSS} [expr {$count % 2}]]]
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $m5 [expr {$x - $m5_half}] [$box yMin] [expr {$x + $m5_half}] [$box yMax] STRIPE
+        foreach stripe $stripes {
+            lassign $stripe stripe_net x0 y0 x1 y1
+            if {$stripe_net eq $net && $x > $x0 && $x < $x1} {
+                odb::dbSBox_create $swire $single_v4 $x [expr {($y0 + $y1) / 2}] STRIPE
+            }
+        }
+        set last $x
+        incr count
+    }
+    # M6 links across it on the free tracks that the core links leave, with V6 to the M7 links over it
+    set taken {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [$wire getTechLayer] eq $m6 && [$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax]} {
+                    lappend taken [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                }
+            }
+        }
+    }
+    set links 0
+    set index 0
+    foreach y $m6_tracks {
+        if {$index % $reserved_period == $free_phase && $y - $link_half > [$box yMin] && $y + $link_half < [$box yMax]
+            && [lsearch -exact $taken $y] < 0} {
+            set net [$block findNet [lindex {VDD VSS} [expr {$links % 2}]]]
+            set swire [odb::dbSWire_create $net ROUTED]
+            odb::dbSBox_create $swire $m6 [$box xMin] [expr {$y - $link_half}] [$box xMax] [expr {$y + $link_half}] STRIPE
+            foreach other [$net getSWires] {
+                foreach wire [$other getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+                    set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$wire yMin] && $y < [$wire yMax]} {
+                        odb::dbSBox_create $swire $single_v6 $x $y STRIPE
+                    }
+                }
+            }
+            incr links
+        }
+        incr index
+    }
+    puts "grid: [$inst getName] gets $count M5 straps and $links M6 links of its own"
+}
 
 # V5 where the M5 straps cross the M6 links
 # The kit's via rule makes no V5 from a wide M5 strap to a minimum-width M6 wire, so the generator is not asked and

@@ -17,6 +17,7 @@ set fast_corner FF
 set target_utilization 0.62
 set die_aspect 1.2
 set core_margin 2.16
+set die_size {229.392 191.16}
 set macro_halo 1.08
 # Macro inputs need about five hold buffers each, so a band on the pin side is kept free of logic for them.
 set hold_buffers_per_input 5
@@ -46,9 +47,13 @@ set m5_strap_width 0.12
 set vertical_strap_period 20
 set horizontal_strap_period 42
 set m8_strap_width 1.6
+set v7_rows 20
 set m6_links_per_strap 3
 set m9_strap_width 1.6
 set m9_strap_pitch 21.504
+# macros that get a dense grid of their own, and its M5 strap pitch in microns
+set dense_grid_macros {fakeram7_64x28}
+set dense_strap_pitch 0.96
 
 # scan
 set max_chain_length 600

@@ -1,5 +1,5 @@
 008 Clock tree: SRAM clock pins and the skew bound
-=================================================
+==================================================
 
 The first clock tree was built on the placement of 22:30 in two ways. In the first, the nine SRAM clock pins
 were taken off before the tree was built, as the closing notes advise for a tree builder that puts macros on a

@@ -11,3 +11,7 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 012,2026-12-23,ebf6fb4,5,signoff,67.9,0.0,1.2,0,24,12698.1,84369,whole sign-off: fails ir 2.72%, drc V7.M7.EN.1, port_buffers, record
 013,2026-12-23,1eed004,5,detail_route,,,,,,,84344,own checks on final.def: clock figures SLVT scan equivalence pass; each seen to fail on a bad input
 014,2026-12-24,6b56964,12,bench,,,,,,,,workload at 12 lanes in a scratch copy: 28568 cycles a meta-block
+015,2026-12-24,3acc589,5,global_route,29.8,0.0,10.1,0,,12688.3,84410,port buffers; dense grid on the 64x28; V7 arrays of 20 rows
+015,2026-12-24,3acc589,5,global_route,31.0,0.0,17.0,0,,13039.4,89090,hold margin 17 ps before routing (dropped: 5293 hold buffers)
+015,2026-12-24,3acc589,5,detail_route,46.8,0.0,8.2,0,0,12688.3,84410,final.def; sign-off drop 1.78/1.82%; drc and port buffers pass
+015,2026-12-24,3acc589,5,eco,46.6,0.0,10.1,0,0,12819.6,86161,routed repair on final.odb; 1751 hold buffers

@@ -5,6 +5,7 @@ source [file dirname [info script]]/../flow/settings.tcl
 # targets
 set spec_utilization 0.62
 set spec_aspect 1.2
+set spec_die {229.392 191.16}
 set spec_top_signal_layer M7
 set spec_trunk_layers {M6 M7}
 set spec_reserved_layers {M6 M7}
@@ -63,6 +64,8 @@ set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set aspect [expr {[$die dx] / double([$die dy])}]
 judge [expr {abs($aspect - $spec_aspect) < 0.005}] [format "die %.3f x %.3f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+judge [expr {[$die dx] == round([lindex $spec_die 0] * $dbu) && [$die dy] == round([lindex $spec_die 1] * $dbu)}] \
+    [format "die %.3f x %.3f um is the frozen outline %s x %s um" [um [$die dx]] [um [$die dy]] {*}$spec_die]
 set netlist [read [open $::env(NETLIST)]]
 set synthesized_area 0.0
 set synthesized_cells 0
