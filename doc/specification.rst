@@ -460,6 +460,12 @@ and every run reports their figures, which must all be zero.
      - routing obstructions on those tracks, and power links on M6 and M7 placed on free tracks
      - shapes on reserved tracks
 
+The rule (a) figure counts every wire of a non-leaf clock net on M1 to M5, except wire within 1 um of one of
+the net's own pins. That wire belongs to the via stack from the trunk down to the pin: the track grids of M3,
+M5 and M7 share no point, so a stack always steps sideways a little. The script reports it on a line of its
+own (about 75 um on the final database), and the figure stays zero only while the trunk itself keeps to M6
+and M7 (run record 010).
+
 Power grid
 ----------
 
