@@ -86,9 +86,11 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,bshe.gds bshe.lef bshe_pins.tsv bshe
 handoff: $(HANDOFF_VIEWS)
 gds: $(HANDOFF_DIR)/bshe.gds
 
-# the README's picture, committed
-picture: $(HANDOFF_DIR)/bshe.png
-	cp $< runs/layout.png
+# the README's picture, committed: cells and signal wires of the final database, at 0.45 um a pixel
+picture: $(FINAL_DEF) scripts/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) IMAGE=runs/layout.png RESOLUTION=0.45 \
+		$(VIEWER) scripts/layout_image.tcl > $(HANDOFF_DIR)/picture.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_DIR)/picture.log; exit 1; }
 
 # own checks
 # Each check leaves its report, and a .pass file only when it passes.

@@ -11,4 +11,8 @@ foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_64x28} {
 read_def $::env(DEF)
 
 # Supply nets hidden, so that cells and signal wires show
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
