@@ -1,5 +1,5 @@
 Linville-BSHE specification
-==========================
+===========================
 
 Linville-BSHE is one slice of the web-content compression accelerator. It takes the literals and
 commands that its match finder produces for one RFC 7932 (Brotli) meta-block, splits the literal and
