@@ -32,7 +32,7 @@ How the bad inputs were made:
       clock clk sinks 16069 insertion_max_ps 487.2 ... limit_ps 380 FAIL
       clock_tree_pins 17637 slew_max_ps 66.8 at clkbuf_leaf_26__016940_/A clock_path_limit_ps 45 over 152 FAIL
 
-- SLVT: every third LVT cell in a copy of a placed DEF (build/lead/flow5) renamed to its SLVT twin::
+- SLVT: every third LVT cell in a copy of the placed DEF of the 5-lane trial placement (run 007) renamed to its SLVT twin::
 
       SLVT SHARE FAIL: 34.9% of 79354 cells, at most 25%
 

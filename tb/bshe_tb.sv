@@ -778,7 +778,7 @@ module bshe_tb;
     end
   end
 
-  // scenario helpers, all of which return just after a rising clk edge
+  // scenario tasks, all of which return just after a rising clk edge
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
