@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on synthesized cells; the plan is about 80,000 placed cells at LANES = 8
+# ceiling on synthesized cells, twice the planned size, because synthesis settings alone move the count by half
 cells = 160000
 
 [limits]
@@ -89,3 +89,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_metablock_cycles"
 max = 36000
+
+# outline frozen with the RTL: die 229.392 x 191.16 um, 1.2 : 1 at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43851
