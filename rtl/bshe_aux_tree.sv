@@ -151,6 +151,12 @@ module bshe_aux_tree
   logic [7:0]  p2_index;
   logic [7:0]  p3_index;
 
+  // Array reads decoded against each index, so that no index can leave its array: an index outside
+  // reads zero, and the reference and the netlist agree on every value of it.
+  logic [3:0]  p1_len;
+  logic [6:0]  first_prev_count;
+  logic [10:0] p2_next_code;
+
   // greedy step
   logic [15:0] share;
   logic [3:0]  share_log;
@@ -211,6 +217,28 @@ module bshe_aux_tree
 
   assign p1_index = tree_base(tree_q) + {1'b0, p1_sym};
 
+  always_comb begin
+    p1_len = '0;
+    for (int i = 0; i < SYMBOLS; i++) begin
+      if (p1_index == 8'(i)) p1_len = len_q[i];
+    end
+  end
+
+  // count of the length below first_len_q; none below length 1
+  always_comb begin
+    first_prev_count = '0;
+    for (int l = 1; l < MAX_LEN; l++) begin
+      if (first_len_q == 4'(l + 1)) first_prev_count = bl_count_q[l];
+    end
+  end
+
+  always_comb begin
+    p2_next_code = '0;
+    for (int l = 1; l <= MAX_LEN; l++) begin
+      if (p2_len == 4'(l)) p2_next_code = next_code_q[l];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
@@ -229,7 +257,7 @@ module bshe_aux_tree
     p2_sym <= p1_sym;
     p2_index <= p1_index;
     p2_count <= p1_valid ? p1_count : 12'd0;
-    p2_len <= len_q[p1_index];
+    p2_len <= p1_len;
     p3_index <= p2_index;
     if (pass_q == P_GREEDY) begin
       p3_len <= (p2_len == 4'd0) ? 4'd0 : greedy_len;
@@ -323,7 +351,7 @@ module bshe_aux_tree
         end
 
         P_FIRST: begin
-          first_acc_q <= (first_acc_q + ((first_len_q == 4'd1) ? 12'd0 : {5'd0, bl_count_q[first_len_q - 4'd1]})) << 1;
+          first_acc_q <= (first_acc_q + {5'd0, first_prev_count}) << 1;
           first_len_q <= first_len_q + 4'd1;
           if (first_len_q == 4'(MAX_LEN)) begin
             pass_q <= P_ASSIGN;
@@ -422,12 +450,13 @@ module bshe_aux_tree
           single_q[tree_q] <= p2_sym[5:0];
         end
       end
-      if (pass_q == P_GREEDY && p2_valid && p2_sym[5:0] <= last_q[tree_q]) begin
-        if (p2_len == 4'd0) begin
-          cl_hist_q[tree_q][0] <= cl_hist_q[tree_q][0] + 7'd1;
-        end
-        else begin
-          cl_hist_q[tree_q][greedy_len] <= cl_hist_q[tree_q][greedy_len] + 7'd1;
+      for (int t = 0; t < TREES; t++) begin
+        if (pass_q == P_GREEDY && p2_valid && tree_q == 3'(t) && p2_sym[5:0] <= last_q[t]) begin
+          for (int v = 0; v <= MAX_LEN; v++) begin
+            if (((p2_len == 4'd0) ? 4'd0 : greedy_len) == 4'(v)) begin
+              cl_hist_q[t][v] <= cl_hist_q[t][v] + 7'd1;
+            end
+          end
         end
       end
     end
@@ -463,7 +492,7 @@ module bshe_aux_tree
         len_q[p3_index] <= p3_len;
       end
       if (pass_q == P_ASSIGN && p2_valid && p2_len != 4'd0 && tree_q != 3'(DIST_TREE)) begin
-        code_q[p2_index[6:0]] <= reverse_code(next_code_q[p2_len], p2_len);
+        code_q[p2_index[6:0]] <= reverse_code(p2_next_code, p2_len);
       end
     end
   end
@@ -474,7 +503,7 @@ module bshe_aux_tree
       dist_wdata <= '0;
     end
     else begin
-      dist_wdata <= {9'd0, p2_len, 4'd0, reverse_code(next_code_q[p2_len], p2_len)};
+      dist_wdata <= {9'd0, p2_len, 4'd0, reverse_code(p2_next_code, p2_len)};
     end
   end
 
