@@ -219,6 +219,32 @@ zero and ignore writes.
 in the cycle after its last word is taken. The other registers are cleared by
 ``s_axil_aresetn``.
 
+A read returns the register as it stands just before the ``clk`` edge that completes the read (the edge
+at which ``arvalid`` and ``arready`` are sampled high). The two ``STATUS`` bits follow the encoder as
+below, with ``clk`` cycles counted from the edge that accepts the named transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Reads 1
+     - Reads 0
+   * - busy
+     - From 8 cycles after the last entry of a meta-block is accepted while busy is 0, until that
+       meta-block's first output word is offered. A meta-block that is complete while another one is
+       encoded is taken within 8 cycles after busy falls.
+     - From 8 cycles after a meta-block's last output word is taken, while no complete meta-block waits.
+       A meta-block left with no entries never sets busy.
+   * - fill
+     - From 2 cycles after a meta-block's first entry is accepted, until the encoder takes the
+       meta-block.
+     - From 8 cycles after the encoder takes the meta-block, until the next meta-block's first entry
+       is accepted. The encoder takes it before its first output word is offered.
+
+Between these limits either value may be read. While a complete meta-block waits for the encoder, the
+first entry of the next one is held outside the fill buffer, so fill may also read 0 for up to 2 cycles
+after the encoder takes the waiting meta-block.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -234,12 +260,17 @@ the next cycle at the earliest and is held until ``bready``. A read is accepted 
      - Outcome
    * - Write and read of the same register accepted in the same ``cfg_clk`` cycle
      - The read returns the value from before the write.
-   * - Write of a configuration register in the cycle in which a meta-block's first entry is accepted
-     - The order is free: the meta-block uses the old or the new value. A write whose response arrived
-       before the meta-block's first entry was accepted is always used.
-   * - Write after a meta-block's first entry was accepted
-     - The meta-block keeps the copy taken at its first entry. The write is used from the next
-       meta-block.
+   * - Write of a configuration register completed at the ``clk`` edge that accepts a meta-block's
+       first entry, or at an earlier edge
+     - The meta-block uses the new value.
+   * - Write completed at a later ``clk`` edge than the one that accepts the first entry
+     - The meta-block keeps the old value. The new one is used from the next meta-block.
+
+A write completes at the ``clk`` edge at which ``awready`` and ``wready`` are sampled high, and the
+register takes the new value at that edge. The block copies the configuration registers for a
+meta-block at the edge after the one that accepts its first entry, so the copy sees every write
+completed up to and including the accepting edge. Because ``cfg_clk`` rises at every second ``clk``
+edge, a write can complete one edge before, at, or one edge after the accepting edge.
 
 Resets
 ------
