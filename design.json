@@ -53,9 +53,10 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
+      "+test=backpressure",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=review",

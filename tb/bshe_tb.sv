@@ -8,6 +8,15 @@ module bshe_tb;
   localparam int MaxBlocks = 1024;
   localparam int QueueSize = 1024;
   localparam int CycleGoal = 36000;
+  localparam longint Never = 64'h1000_0000_0000_0000;
+
+  // clk edge of a timed CONTEXT_MODE write against the meta-block's first entry, from the case, and
+  // whether the entry goes in while the meta-block before waits for the encoder
+  localparam logic [3:0] EdgeNone = 4'd0;
+  localparam logic [3:0] EdgeBefore = 4'd1;
+  localparam logic [3:0] EdgeSame = 4'd2;
+  localparam logic [3:0] EdgeAfter = 4'd3;
+  localparam logic [3:0] EdgeQueued = 4'd4;
 
   localparam logic [1:0] RespOkay = 2'b00;
   localparam logic [1:0] RespSlvErr = 2'b10;
@@ -33,6 +42,12 @@ module bshe_tb;
     ChanAddress,
     ChanResponse
   } channel_state_t;
+
+  typedef enum logic [1:0] {
+    TrialIdle,
+    TrialWrite,
+    TrialRelease
+  } trial_state_t;
 
   // ports
   logic clk = 1'b0;
@@ -92,6 +107,7 @@ module bshe_tb;
   logic [71:0] word_mem[MaxWords];
   logic [159:0] config_mem[MaxBlocks];
   logic [3:0] error_mem[MaxBlocks];
+  logic [3:0] edge_mem[MaxBlocks];
   logic [31:0] length_mem[3];
   int entry_count = 0;
   int block_count = 0;
@@ -164,6 +180,9 @@ module bshe_tb;
   int bus_reset_left = 4;
   bit hold_bready = 1'b0;
   bit hold_rready = 1'b0;
+  bit third_low = 1'b0;
+  int burst_left = 0;
+  logic [38:0] burst_entry = '0;
 
   // stream state
   int in_ptr = 0;
@@ -185,6 +204,27 @@ module bshe_tb;
   int errors_expected = 0;
   int status_history[8];
   longint last_progress = 0;
+
+  // stream events for the STATUS bits, as clk edges (cycles for an offered word)
+  longint first_entry_edge[MaxBlocks];
+  longint second_entry_edge[MaxBlocks];
+  longint last_entry_edge[MaxBlocks];
+  longint first_offer_cycle[MaxBlocks];
+  longint last_word_edge[MaxBlocks];
+  bit idle_start[MaxBlocks];
+  int status_checks[4];
+  bit status_polling = 1'b0;
+  bit poller_done = 1'b1;
+
+  // CONTEXT_MODE writes timed against a first entry
+  trial_state_t trial_state = TrialIdle;
+  int trial_ticket = -1;
+  longint trial_release = 0;
+  bit trial_open = 1'b0;
+  int trial_block = -1;
+  int trials_done = 0;
+  longint trial_write_edge[MaxBlocks];
+  longint trial_entry_edge[MaxBlocks];
 
   // reset state as the block sees it
   logic [2:0] core_low = 3'b111;
@@ -219,6 +259,15 @@ module bshe_tb;
   logic [1:0] read_resp_q[QueueSize];
   bit read_lost_q[QueueSize];
   longint read_accept_q[QueueSize];
+  int write_skew_q[QueueSize];
+  int write_hold_q[QueueSize];
+  int read_hold_q[QueueSize];
+  int write_lag = 0;
+  int write_hold = 0;
+  int read_hold = 0;
+  int split_cycles = 0;
+  int b_held_cycles = 0;
+  int r_held_cycles = 0;
   logic [31:0] shadow[5];
   bit prev_awready = 1'b0;
   bit prev_arready = 1'b0;
@@ -253,6 +302,17 @@ module bshe_tb;
     foreach (empty_block[i]) empty_block[i] = 1'b0;
     foreach (scribbled[i]) scribbled[i] = 1'b0;
     foreach (tlast_cycle[i]) tlast_cycle[i] = 0;
+    foreach (edge_mem[i]) edge_mem[i] = EdgeNone;
+    foreach (first_entry_edge[i]) begin
+      first_entry_edge[i] = Never;
+      second_entry_edge[i] = Never;
+      last_entry_edge[i] = Never;
+      first_offer_cycle[i] = Never;
+      last_word_edge[i] = Never;
+      idle_start[i] = 1'b0;
+      trial_write_edge[i] = Never;
+      trial_entry_edge[i] = Never;
+    end
     foreach (status_history[i]) status_history[i] = 0;
     foreach (shadow[i]) shadow[i] = ResetValue[i];
     foreach (write_lost_q[i]) write_lost_q[i] = 1'b0;
@@ -272,6 +332,9 @@ module bshe_tb;
       read_data_q[i] = '0;
       read_resp_q[i] = '0;
       read_accept_q[i] = 0;
+      write_skew_q[i] = 0;
+      write_hold_q[i] = 0;
+      read_hold_q[i] = 0;
     end
 
     if (!file_exists({base, ".len.hex"})) fail({"missing ", base, ".len.hex"});
@@ -291,6 +354,7 @@ module bshe_tb;
     $readmemh({base, ".out.hex"}, word_mem);
     $readmemh({base, ".cfg.hex"}, config_mem);
     $readmemh({base, ".err.hex"}, error_mem);
+    if (file_exists({base, ".edge.hex"})) $readmemh({base, ".edge.hex"}, edge_mem);
 
     // meta-block boundaries
     blocks = 0;
@@ -328,8 +392,12 @@ module bshe_tb;
       end
     end
     word_first[block_count] = word_count;
-    for (int j = 0; j < block_count; j++)
+    for (int j = 0; j < block_count; j++) begin
       if (error_mem[j] > 1) fail($sformatf("%s.err.hex has no valid line for meta-block %0d", base, j));
+      if (edge_mem[j] != EdgeNone && !((edge_mem[j] & ~EdgeQueued) inside {EdgeBefore, EdgeSame, EdgeAfter}))
+        fail($sformatf("%s.edge.hex has no valid line for meta-block %0d", base, j));
+      if (edge_mem[j] != EdgeNone) scribbled[j] = 1'b1;
+    end
     $display("case %s: %0d entries, %0d meta-blocks, %0d output words", case_name, entry_count,
              block_count, word_count);
   endtask
@@ -350,9 +418,14 @@ module bshe_tb;
     return s_axil_aresetn && bus_low == 2'b00 && bus_reset_left == 0 && bus_reset_request == 0;
   endfunction
 
-  function automatic int write_push(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, bit check);
+  // skew is the number of AXI4-Lite cycles by which the address leads the data (negative: trails it), and
+  // hold the number of cycles for which bready stays low once the write is accepted
+  function automatic int write_push_timed(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, bit check,
+                                          int skew, int hold);
     int slot;
     slot = write_tail % QueueSize;
+    write_skew_q[slot] = skew;
+    write_hold_q[slot] = hold;
     write_addr_q[slot] = address;
     write_data_q[slot] = data;
     write_strb_q[slot] = strobe;
@@ -365,9 +438,14 @@ module bshe_tb;
     return write_tail - 1;
   endfunction
 
-  function automatic int read_push(logic [7:0] address);
+  function automatic int write_push(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, bit check);
+    return write_push_timed(address, data, strobe, check, 0, 0);
+  endfunction
+
+  function automatic int read_push_timed(logic [7:0] address, int hold);
     int slot;
     slot = read_tail % QueueSize;
+    read_hold_q[slot] = hold;
     read_addr_q[slot] = address;
     read_lost_q[slot] = 1'b0;
     read_data_q[slot] = '0;
@@ -377,12 +455,114 @@ module bshe_tb;
     return read_tail - 1;
   endfunction
 
+  function automatic int read_push(logic [7:0] address);
+    return read_push_timed(address, 0);
+  endfunction
+
+  // A timed write writes CONTEXT_MODE of the meta-block (or, one edge after the first entry, that of the
+  // next one), starting from the meta-block's registers with CONTEXT_MODE set apart from the written value.
+  function automatic int trial_offset(int block);
+    return int'(edge_mem[block] & ~EdgeQueued) - int'(EdgeSame);
+  endfunction
+
+  function automatic logic [31:0] trial_value(int block);
+    return block_config(trial_offset(block) > 0 ? block + 1 : block, 4);
+  endfunction
+
+  function automatic logic [31:0] trial_before(int block, int r);
+    if (r < 4 || trial_offset(block) > 0) return block_config(block, r);
+    if (shadow[4] != trial_value(block)) return shadow[4];
+    return trial_value(block) ^ 32'h1;
+  endfunction
+
+  // The meta-block whose timed write is under way: from its first entry, or for a queued one from the
+  // last entry of the meta-block before
+  function automatic int trial_target();
+    if (in_block < block_count && edge_mem[in_block] != EdgeNone && in_ptr == entry_first[in_block])
+      return in_block;
+    if (in_block + 1 < block_count && (edge_mem[in_block+1] & EdgeQueued) != 0 &&
+        in_ptr == entry_first[in_block+1] - 1)
+      return in_block + 1;
+    return -1;
+  endfunction
+
+  // The trial waits until every earlier word is out, so that the block takes an entry in the first cycle
+  // in which it is offered. Once awready shows the edge that will complete the write, the first entry
+  // is offered so that its accepting edge comes one edge after, at or one edge before that one. A queued
+  // first entry follows the last entry of the meta-block before in the next cycle, so that it is taken
+  // while that meta-block waits for the idle encoder.
+  task automatic edge_trial(int block);
+    bit ready;
+    bit queued;
+    queued = (edge_mem[block] & EdgeQueued) != 0;
+    case (trial_state)
+      TrialIdle: begin
+        if (!feeding || feed_pause || config_writing || !bus_settled() || write_head != write_tail) return;
+        if (out_block < block - int'(queued)) return;
+        if (queued && (entry_first[block] - entry_first[block-1] < 2 || edge_mem[block-1] != EdgeNone ||
+                       trial_offset(block) > 0))
+          fail($sformatf("meta-block %0d is queued behind a meta-block of one entry, a timed one, or with a write after its first entry",
+                         block));
+        if (trial_offset(block) > 0) begin
+          if (block + 1 >= block_count || edge_mem[block+1] != EdgeNone || empty_block[block+1])
+            fail($sformatf("meta-block %0d has a write after its first entry but no plain meta-block after it", block));
+          for (int r = 0; r < 5; r++)
+            if ((r < 4) == (block_config(block + 1, r) != block_config(block, r)))
+              fail($sformatf("meta-blocks %0d and %0d must differ in CONTEXT_MODE alone", block, block + 1));
+        end
+        ready = 1'b1;
+        for (int r = 0; r < 5; r++) begin
+          if (shadow[r] != trial_before(block, r)) begin
+            void'(write_push(8'(4 * r), trial_before(block, r), 4'hF, 1'b1));
+            ready = 1'b0;
+          end
+        end
+        if (ready) begin
+          trial_ticket = write_push(AddrContextMode, trial_value(block), 4'hF, 1'b1);
+          trial_block = block;
+          trial_state = TrialWrite;
+        end else begin
+          config_writing = 1'b1;
+          config_last_ticket = write_tail - 1;
+        end
+      end
+      TrialWrite: begin
+        if (axil_clk && write_head == trial_ticket && write_state == ChanAddress && s_axil_awready &&
+            s_axil_wready) begin
+          trial_release = cycle + 1 - trial_offset(block);
+          trial_state = TrialRelease;
+        end
+      end
+      default: begin
+      end
+    endcase
+    trial_open = trial_state == TrialRelease && cycle >= trial_release - int'(in_ptr != entry_first[block]);
+  endtask
+
+  task automatic check_trial(int block);
+    longint offset;
+    offset = trial_write_edge[block] - trial_entry_edge[block];
+    if (trial_write_edge[block] == Never || trial_entry_edge[block] == Never) return;
+    if (offset != trial_offset(block))
+      fail($sformatf("CONTEXT_MODE write for meta-block %0d completed at edge %0d and its first entry was taken at %0d, %0d edges apart, %0d planned",
+                     block, trial_write_edge[block], trial_entry_edge[block], offset, trial_offset(block)));
+    trials_done++;
+    if (verbose)
+      $display("meta-block %0d: CONTEXT_MODE %0d written at edge %0d, first entry at %0d", block, trial_value(block),
+               trial_write_edge[block], trial_entry_edge[block]);
+  endtask
+
   // The block copies the registers when a meta-block's first entry is accepted, so the bench writes
   // them while the first entry waits. Scribbled runs then overwrite every register with garbage just
   // after the first entry, which the meta-block must not see.
   task automatic config_engine();
     int block;
     if (config_writing && write_head > config_last_ticket) config_writing = 1'b0;
+    block = trial_target();
+    if (block >= 0) begin
+      edge_trial(block);
+      return;
+    end
     block = in_block;
     if (!feeding || feed_pause || config_writing || block >= block_count) return;
     if (!bus_settled() || write_head != write_tail) return;
@@ -403,9 +583,10 @@ module bshe_tb;
   function automatic bit may_send();
     if (!feeding || feed_pause || config_writing || in_ptr >= entry_count) return 1'b0;
     if (scribble && !scribbled[in_block] && in_ptr == entry_first[in_block] + 1) return 1'b0;
+    if (trial_target() >= 0) return trial_open;
     if (in_ptr == entry_first[in_block]) begin
-      if (in_block == hold_block) return 1'b0;
-      if (!bus_settled() || !config_matches(in_block)) return 1'b0;
+      if (in_block == hold_block || !bus_settled()) return 1'b0;
+      if (!config_matches(in_block)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -437,14 +618,17 @@ module bshe_tb;
       end
       if (!s_axis_tvalid) begin
         if (gap > 0) gap--;
-        else if (may_send()) begin
+        else if (burst_left > 0 || may_send()) begin
           s_axis_tvalid = 1'b1;
           junk = junk_bits ? 25'(rand32()) : '0;
         end
       end
     end
     in_fired = 1'b0;
-    if (s_axis_tvalid) begin
+    if (s_axis_tvalid && burst_left > 0) begin
+      s_axis_tdata = {junk, burst_entry};
+      s_axis_tlast = 1'b1;
+    end else if (s_axis_tvalid) begin
       s_axis_tdata = {junk, entry_mem[in_ptr][38:0]};
       s_axis_tlast = entry_mem[in_ptr][39];
     end else if (junk_bits) begin
@@ -458,6 +642,7 @@ module bshe_tb;
     // output stream back-pressure
     if (stall_mode && cycle % 256 == 0) ready_mode = rand_range(0, 3);
     if (out_stall) m_axis_tready = 1'b0;
+    else if (third_low) m_axis_tready = cycle % 3 != 0;
     else if (!stall_mode || ready_mode == 0) m_axis_tready = 1'b1;
     else if (ready_mode == 1) m_axis_tready = rand32() % 4 != 0;
     else if (ready_mode == 2) m_axis_tready = rand32() % 2 == 0;
@@ -505,8 +690,10 @@ module bshe_tb;
           s_axil_awaddr = write_addr_q[slot];
           s_axil_wdata = write_data_q[slot];
           s_axil_wstrb = write_strb_q[slot];
-          s_axil_awvalid = 1'b1;
-          s_axil_wvalid = 1'b1;
+          write_lag = write_skew_q[slot];
+          write_hold = write_hold_q[slot];
+          s_axil_awvalid = write_lag >= 0;
+          s_axil_wvalid = write_lag <= 0;
           write_state = ChanAddress;
           write_wait = 0;
         end else begin
@@ -515,14 +702,21 @@ module bshe_tb;
         end
       end
       ChanAddress: begin
-        write_wait++;
-        if (write_wait > 32)
-          fail($sformatf("AXI4-Lite write to 0x%02h not accepted in 32 cycles", s_axil_awaddr));
+        if (write_lag != 0) begin
+          write_lag = write_lag > 0 ? write_lag - 1 : write_lag + 1;
+          s_axil_awvalid = s_axil_awvalid || write_lag == 0;
+          s_axil_wvalid = s_axil_wvalid || write_lag == 0;
+        end else begin
+          write_wait++;
+          if (write_wait > 32)
+            fail($sformatf("AXI4-Lite write to 0x%02h not accepted in 32 cycles", s_axil_awaddr));
+        end
       end
       default: begin
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
-        s_axil_bready = !hold_bready && (!stall_mode || rand32() % 3 != 0);
+        s_axil_bready = !hold_bready && write_hold == 0 && (!stall_mode || rand32() % 3 != 0);
+        if (write_hold > 0) write_hold--;
         write_wait++;
         if (write_wait > 64) fail("AXI4-Lite write response missing after 64 cycles");
       end
@@ -535,6 +729,7 @@ module bshe_tb;
         if (active && read_head != read_tail) begin
           s_axil_araddr = read_addr_q[read_head%QueueSize];
           s_axil_arvalid = 1'b1;
+          read_hold = read_hold_q[read_head%QueueSize];
           read_state = ChanAddress;
           read_wait = 0;
         end else begin
@@ -548,7 +743,8 @@ module bshe_tb;
       end
       default: begin
         s_axil_arvalid = 1'b0;
-        s_axil_rready = !hold_rready && (!stall_mode || rand32() % 3 != 0);
+        s_axil_rready = !hold_rready && read_hold == 0 && (!stall_mode || rand32() % 3 != 0);
+        if (read_hold > 0) read_hold--;
         read_wait++;
         if (read_wait > 64) fail("AXI4-Lite read data missing after 64 cycles");
       end
@@ -582,9 +778,13 @@ module bshe_tb;
       $display("  got      tdata %016h tuser %0d tkeep %02h tlast %0d", m_axis_tdata, m_axis_tuser, m_axis_tkeep,
                m_axis_tlast);
       $display("  differing tdata bits %016h", m_axis_tdata ^ expected[63:0]);
+      if (edge_mem[out_block] != EdgeNone)
+        $display("  CONTEXT_MODE %0d was written at edge %0d, and the first entry taken at edge %0d",
+                 trial_value(out_block), trial_write_edge[out_block], trial_entry_edge[out_block]);
     end
     if (expected[71]) begin
       tlast_cycle[out_block] = cycle + 1;
+      last_word_edge[out_block] = cycle + 1;
       if (rst_n) status_written++;
       if (verbose) $display("meta-block %0d out at cycle %0d", out_block, cycle + 1);
       out_block++;
@@ -599,7 +799,22 @@ module bshe_tb;
   task automatic take_entry();
     if (verbose && in_ptr == entry_first[in_block])
       $display("meta-block %0d first entry taken at cycle %0d", in_block, cycle + 1);
+    if (in_ptr == entry_first[in_block]) begin
+      first_entry_edge[in_block] = cycle + 1;
+      if (edge_mem[in_block] != EdgeNone) begin
+        trial_entry_edge[in_block] = cycle + 1;
+        trial_state = TrialIdle;
+        trial_open = 1'b0;
+        check_trial(in_block);
+      end
+    end
+    if (in_ptr == entry_first[in_block] + 1) second_entry_edge[in_block] = cycle + 1;
     if (entry_mem[in_ptr][39]) begin
+      // busy is known to be low when every earlier meta-block ended 8 cycles or more before
+      last_entry_edge[in_block] = cycle + 1;
+      idle_start[in_block] = 1'b1;
+      for (int j = 0; j < in_block; j++)
+        if (!empty_block[j] && last_word_edge[j] + 8 > cycle) idle_start[in_block] = 1'b0;
       errors_expected += int'(error_mem[in_block]);
       in_block++;
     end
@@ -644,7 +859,10 @@ module bshe_tb;
       if (out_ptr >= word_count)
         fail($sformatf("output word beyond the %0d expected: tdata %016h tuser %0d tlast %0d", word_count,
                        m_axis_tdata, m_axis_tuser, m_axis_tlast));
-      if (out_ptr == word_first[out_block]) first_seen[out_block] = 1'b1;
+      if (out_ptr == word_first[out_block]) begin
+        first_seen[out_block] = 1'b1;
+        if (first_offer_cycle[out_block] == Never) first_offer_cycle[out_block] = cycle;
+      end
     end
     if (m_axis_tvalid && m_axis_tready) begin
       check_word();
@@ -655,7 +873,11 @@ module bshe_tb;
 
     // input stream
     in_fired = s_axis_tvalid && s_axis_tready;
-    if (in_fired) begin
+    if (in_fired && burst_left > 0) begin
+      burst_left--;
+      errors_expected++;
+      last_progress = cycle;
+    end else if (in_fired) begin
       take_entry();
       last_progress = cycle;
     end
@@ -691,6 +913,10 @@ module bshe_tb;
     slot = write_head % QueueSize;
     write_resp_q[slot] = s_axil_bresp;
     write_done_q[slot] = cycle + 1;
+    if (write_head == trial_ticket) begin
+      trial_write_edge[trial_block] = write_accept_q[slot];
+      check_trial(trial_block);
+    end
     index = int'(write_addr_q[slot] >> 2);
     if (verbose)
       $display("write of %08h to 0x%02h accepted at cycle %0d, answered at %0d", write_data_q[slot],
@@ -716,6 +942,9 @@ module bshe_tb;
       fail("AXI4-Lite ready or valid high while the interface is held in reset");
     if (!quiet) begin
       if (s_axil_awready != s_axil_wready) fail("awready and wready differ");
+      if (s_axil_awready && s_axil_awvalid != s_axil_wvalid)
+        fail($sformatf("awready and wready high with awvalid %0d and wvalid %0d", s_axil_awvalid, s_axil_wvalid));
+      if (s_axil_awvalid != s_axil_wvalid) split_cycles++;
       if (s_axil_awready && prev_awready) fail("awready high in two cycles in a row");
       if (s_axil_arready && prev_arready) fail("arready high in two cycles in a row");
       if (s_axil_bvalid && write_state != ChanResponse) fail("bvalid without an accepted write");
@@ -749,6 +978,8 @@ module bshe_tb;
       end
       b_waiting = s_axil_bvalid && !s_axil_bready;
       r_waiting = s_axil_rvalid && !s_axil_rready;
+      if (b_waiting) b_held_cycles++;
+      if (r_waiting) r_held_cycles++;
     end else begin
       b_waiting = 1'b0;
       r_waiting = 1'b0;
@@ -867,6 +1098,162 @@ module bshe_tb;
       fail($sformatf("STATUS counts %0d meta-blocks written, between %0d and %0d expected", count, lower, upper));
   endtask
 
+  // A meta-block over 2,048 entries ends before its tlast, so the STATUS bits are left free around it.
+  function automatic bit long_block(int block);
+    return entry_first[block+1] - entry_first[block] > 2048;
+  endfunction
+
+  // STATUS bits in cycle c as the stream events bound them: 1 or 0 where the value is fixed, 2 where
+  // either may be read
+  function automatic int busy_bound(longint c);
+    bit must_one;
+    bit must_zero;
+    must_one = 1'b0;
+    must_zero = 1'b1;
+    for (int j = 0; j < block_count; j++) begin
+      if (empty_block[j]) continue;
+      if (long_block(j) && first_entry_edge[j] <= c && c < last_word_edge[j] + 8) return 2;
+      if (last_entry_edge[j] <= c && c < last_word_edge[j] + 8) must_zero = 1'b0;
+      if (idle_start[j] && last_entry_edge[j] + 8 <= c && c < first_offer_cycle[j]) must_one = 1'b1;
+    end
+    return must_one ? 1 : must_zero ? 0 : 2;
+  endfunction
+
+  function automatic int previous_block(int block);
+    for (int j = block - 1; j >= 0; j--)
+      if (!empty_block[j]) return j;
+    return -1;
+  endfunction
+
+  // Bounds of the edge at which the encoder takes a meta-block. It takes one meta-block at a time, so not
+  // before the one ahead has begun its output, and it takes it before its own first word is offered,
+  // before the next meta-block's second entry (two entry buffers), and, when the encoder was idle, by the
+  // time busy reads 1.
+  function automatic longint take_earliest(int block);
+    int previous;
+    longint earliest;
+    previous = previous_block(block);
+    earliest = last_entry_edge[block];
+    if (previous >= 0 && first_offer_cycle[previous] > earliest) earliest = first_offer_cycle[previous];
+    return earliest;
+  endfunction
+
+  function automatic longint take_latest(int block);
+    longint latest;
+    latest = first_offer_cycle[block];
+    if (block + 1 < block_count && !empty_block[block+1] && second_entry_edge[block+1] < latest)
+      latest = second_entry_edge[block+1];
+    if (idle_start[block] && last_entry_edge[block] + 8 < latest) latest = last_entry_edge[block] + 8;
+    return latest;
+  endfunction
+
+  function automatic int fill_bound(longint c);
+    int latest;
+    int previous;
+    longint start;
+    latest = -1;
+    for (int j = 0; j < block_count; j++)
+      if (first_entry_edge[j] <= c) latest = j;
+    if (latest < 0) return 0;
+    if (empty_block[latest] || long_block(latest)) return 2;
+    previous = previous_block(latest);
+
+    // The first entry is held outside the fill buffer while the meta-block before waits for the encoder.
+    start = first_entry_edge[latest];
+    if (previous >= 0 && take_latest(previous) > start) start = take_latest(previous);
+    if (start + 2 <= c && c < take_earliest(latest)) return 1;
+    if (take_latest(latest) + 8 <= c) return 0;
+    return 2;
+  endfunction
+
+  function automatic string block_events(int block);
+    return $sformatf("meta-block %0d: entries from edge %0d to %0d, first word offered in cycle %0d, last taken at edge %0d",
+                     block, first_entry_edge[block], last_entry_edge[block], first_offer_cycle[block],
+                     last_word_edge[block]);
+  endfunction
+
+  task automatic status_mismatch(string bit_name, int value, int expected, longint c);
+    for (int j = 0; j < block_count; j++)
+      if (first_entry_edge[j] <= c + 16 && last_word_edge[j] + 16 >= c) $display("  %s", block_events(j));
+    fail($sformatf("STATUS %s reads %0d in cycle %0d, %0d expected", bit_name, value, c, expected));
+  endtask
+
+  // The read shows STATUS in the cycle before the edge that completes it.
+  task automatic check_status_read(input logic [31:0] value, input longint read_edge);
+    longint c;
+    int busy;
+    int fill;
+    int lower;
+    int upper;
+    c = read_edge - 1;
+    lower = 0;
+    upper = 0;
+    for (int j = 0; j < block_count; j++) begin
+      if (empty_block[j]) continue;
+      if (last_word_edge[j] + 1 <= c) lower++;
+      if (last_word_edge[j] <= c) upper++;
+    end
+    check_status(value, lower, upper);
+    busy = busy_bound(c);
+    fill = fill_bound(c);
+    if (busy != 2) begin
+      status_checks[busy]++;
+      if (value[0] != busy[0]) status_mismatch("busy", value[0], busy, c);
+    end
+    if (fill != 2) begin
+      status_checks[2+fill]++;
+      if (value[1] != fill[0]) status_mismatch("fill", value[1], fill, c);
+    end
+  endtask
+
+  task automatic status_read(output logic [31:0] data, output longint read_edge);
+    int ticket;
+    ticket = read_push(AddrStatus);
+    wait (read_head > ticket);
+    if (read_lost_q[ticket%QueueSize] || read_resp_q[ticket%QueueSize] != RespOkay)
+      fail("STATUS read answered an error");
+    data = read_data_q[ticket%QueueSize];
+    read_edge = read_accept_q[ticket%QueueSize];
+    @(posedge clk);
+  endtask
+
+  // STATUS read over and over at fixed spacings, which leave the random sequence of the run alone
+  task automatic status_poller();
+    logic [31:0] data;
+    longint read_edge;
+    int reads;
+    reads = 0;
+    while (status_polling) begin
+      wait_cycles((reads * 7) % 41);
+      if (!status_polling) break;
+      status_read(data, read_edge);
+      check_status_read(data, read_edge);
+      reads++;
+    end
+    poller_done = 1'b1;
+  endtask
+
+  task automatic start_status_poller();
+    if (reset_run) fail("the STATUS bits are not tracked across core resets");
+    foreach (status_checks[k]) status_checks[k] = 0;
+    status_polling = 1'b1;
+    poller_done = 1'b0;
+    fork
+      status_poller();
+    join_none
+  endtask
+
+  task automatic stop_status_poller();
+    string names[4] = '{"busy 0", "busy 1", "fill 0", "fill 1"};
+    status_polling = 1'b0;
+    wait (poller_done);
+    @(posedge clk);
+    $display("STATUS bits checked: busy 0 in %0d reads, busy 1 in %0d, fill 0 in %0d, fill 1 in %0d", status_checks[0],
+             status_checks[1], status_checks[2], status_checks[3]);
+    foreach (status_checks[k])
+      if (status_checks[k] == 0) fail({"no STATUS read fell where the bits must read ", names[k]});
+  endtask
+
   // STATUS and ERROR_COUNT once the case has come out
   task automatic check_idle();
     int saturated;
@@ -877,6 +1264,43 @@ module bshe_tb;
     read_expect(AddrErrorCount, 32'(saturated), RespOkay);
     check_config_registers();
     $display("idle: STATUS %0d meta-blocks written, ERROR_COUNT %0d", status_written, saturated);
+  endtask
+
+  // A write and a read of one register. The read shows the register as it stood before the edge that
+  // completes the read, and the write changes it at the edge that completes the write.
+  task automatic write_beside_read(input int r, input bit late, input int skew, input int write_hold,
+                                   input int read_hold, output bit same_edge);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int write_ticket;
+    int read_ticket;
+    longint write_accept;
+    longint read_accept;
+    wait (write_head == write_tail && read_head == read_tail);
+    wait_axil_edge();
+    if (late) @(posedge clk);
+    old_value = shadow[r];
+    new_value = (old_value ^ rand32() ^ 32'h1) & FieldMask[r];
+    if (new_value == old_value) new_value = old_value ^ 32'h1;
+    write_ticket = write_push_timed(8'(4 * r), new_value, 4'hF, 1'b1, skew, write_hold);
+    read_ticket = read_push_timed(8'(4 * r), read_hold);
+    wait (write_head > write_ticket && read_head > read_ticket);
+    @(posedge clk);
+    data = read_data_q[read_ticket%QueueSize];
+    write_accept = write_accept_q[write_ticket%QueueSize];
+    read_accept = read_accept_q[read_ticket%QueueSize];
+    if (read_resp_q[read_ticket%QueueSize] != RespOkay) fail("read beside a write answered an error");
+    expected = read_accept <= write_accept ? old_value : new_value;
+    same_edge = read_accept == write_accept;
+    if (data != expected)
+      fail($sformatf("read of 0x%02h completed at edge %0d gave %08h, %08h expected with the write of %08h at edge %0d",
+                     4 * r, read_accept, data, expected, new_value, write_accept));
+    if (verbose)
+      $display("write of 0x%02h with skew %0d completed at edge %0d, read at %0d", 4 * r, skew, write_accept,
+               read_accept);
+    read_expect(8'(4 * r), new_value, RespOkay);
   endtask
 
   // register access rules
@@ -890,9 +1314,10 @@ module bshe_tb;
     logic [7:0] bad_addresses[14] = '{
       8'h1C, 8'h20, 8'h24, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0A, 8'h0F, 8'h15, 8'h1A
     };
-    int write_ticket;
-    int read_ticket;
     int same_cycle;
+    bit same_edge;
+    int ticket;
+    int skews[10] = '{1, -1, 3, -3, 6, -6, 2, -2, 5, -4};
 
     // reset values and unused bits
     for (int r = 0; r < 7; r++) read_expect(8'(4 * r), ResetValue[r], RespOkay);
@@ -931,61 +1356,70 @@ module bshe_tb;
     // write and read of one register presented together
     same_cycle = 0;
     for (int trial = 0; trial < 10; trial++) begin
-      int r;
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      longint write_accept;
-      longint write_done;
-      longint read_accept;
-      r = trial % 5;
-      wait (write_head == write_tail && read_head == read_tail);
-      wait_axil_edge();
-      if (trial >= 5) @(posedge clk);
-      old_value = shadow[r];
-      new_value = (old_value ^ rand32() ^ 32'h1) & FieldMask[r];
-      if (new_value == old_value) new_value = old_value ^ 32'h1;
-      write_ticket = write_push(8'(4 * r), new_value, 4'hF, 1'b1);
-      read_ticket = read_push(8'(4 * r));
-      wait (write_head > write_ticket && read_head > read_ticket);
-      @(posedge clk);
-      data = read_data_q[read_ticket%QueueSize];
-      write_accept = write_accept_q[write_ticket%QueueSize];
-      write_done = write_done_q[write_ticket%QueueSize];
-      read_accept = read_accept_q[read_ticket%QueueSize];
-      if (read_resp_q[read_ticket%QueueSize] != RespOkay) fail("read beside a write answered an error");
-      if (read_accept == write_accept) begin
-        same_cycle++;
-        if (data != old_value)
-          fail($sformatf("read accepted with a write of 0x%02h gave %08h, the old value %08h expected", 4 * r,
-                         data, old_value));
-      end else if (read_accept < write_accept && data != old_value) begin
-        fail($sformatf("read of 0x%02h accepted before a write gave %08h, %08h expected", 4 * r, data, old_value));
-      end else if (read_accept >= write_done && data != new_value) begin
-        fail($sformatf("read of 0x%02h accepted after a write's response gave %08h, %08h expected", 4 * r, data,
-                       new_value));
-      end
+      write_beside_read(trial % 5, trial >= 5, 0, 0, 0, same_edge);
+      if (same_edge) same_cycle++;
     end
     if (same_cycle == 0)
       $display("note: the block never accepted a write and a read of one register in the same cycle");
     else $display("write and read of one register accepted together %0d times of 10", same_cycle);
+
+    // write address and data apart, in both orders, with bready and rready held low
+    split_cycles = 0;
+    b_held_cycles = 0;
+    r_held_cycles = 0;
+    foreach (skews[trial]) write_beside_read(trial % 5, trial % 2, skews[trial], 2 + trial % 5, 3 * (trial % 3), same_edge);
+    $display("address and data apart: %0d cycles with one of them, bvalid held %0d cycles, rvalid held %0d cycles",
+             split_cycles, b_held_cycles, r_held_cycles);
+    if (split_cycles == 0 || b_held_cycles == 0 || r_held_cycles == 0)
+      fail("the split write or the held responses did not take place");
+    for (int trial = 0; trial < 2; trial++) begin
+      ticket = write_push_timed(trial == 0 ? 8'h1C : 8'h05, 32'hFFFF_FFFF, 4'hF, 1'b0, trial == 0 ? 4 : -4, 3);
+      wait (write_head > ticket);
+      @(posedge clk);
+      if (write_resp_q[ticket%QueueSize] != RespSlvErr)
+        fail($sformatf("split write to 0x%02h answered %0d", write_addr_q[ticket%QueueSize],
+                       write_resp_q[ticket%QueueSize]));
+    end
+    check_config_registers();
   endtask
 
   // runs
 
-  task automatic run_workload();
+  // largest interval between the last words of consecutive meta-blocks
+  task automatic worst_interval(output longint worst);
     longint interval;
-    longint worst;
-    feeding = 1'b1;
-    check_idle();
-    if (block_count < 2) fail("the workload needs two meta-blocks or more");
+    if (block_count < 2) fail("the throughput runs need two meta-blocks or more");
     worst = 0;
     for (int j = 1; j < block_count; j++) begin
       interval = tlast_cycle[j] - tlast_cycle[j-1];
       $display("meta-block %0d ended %0d cycles after meta-block %0d", j, interval, j - 1);
       if (interval > worst) worst = interval;
     end
+  endtask
+
+  task automatic run_workload();
+    longint worst;
+    feeding = 1'b1;
+    check_idle();
+    worst_interval(worst);
     $display("FIGURE metablock_cycles %0d", worst);
     if (worst > CycleGoal) fail($sformatf("%0d cycles between meta-blocks, over %0d", worst, CycleGoal));
+  endtask
+
+  // m_axis_tready low in every third cycle. The bound stays the requirement's, since the cycle budget
+  // holds under it even with the header and data phases slowed to the output's two-thirds rate.
+  task automatic run_backpressure();
+    longint worst;
+    third_low = 1'b1;
+    feeding = 1'b1;
+    start_status_poller();
+    check_idle();
+    stop_status_poller();
+    worst_interval(worst);
+    $display("FIGURE metablock_cycles_backpressure %0d", worst);
+    if (worst > CycleGoal)
+      fail($sformatf("%0d cycles between meta-blocks with m_axis_tready low every third cycle, over %0d", worst,
+                     CycleGoal));
   endtask
 
   task automatic run_stalls();
@@ -996,6 +1430,7 @@ module bshe_tb;
     int reads;
     feeding = 1'b1;
     reads = 0;
+    start_status_poller();
     while (out_ptr < word_count) begin
       wait_cycles(rand_range(50, 1500));
       if (rand32() % 2 == 0) begin
@@ -1017,6 +1452,7 @@ module bshe_tb;
     end
     $display("%0d register reads during traffic", reads);
     check_idle();
+    stop_status_poller();
   endtask
 
   task automatic run_plain();
@@ -1029,6 +1465,7 @@ module bshe_tb;
     logic [1:0] resp;
     int lower;
     int upper;
+    int lone;
     feeding = 1'b1;
     for (int j = 0; j < block_count; j++) begin
       wait (out_block > j && in_block > j);
@@ -1042,13 +1479,45 @@ module bshe_tb;
         fail($sformatf("ERROR_COUNT reads %0d after meta-block %0d, %0d to %0d expected", data, j, lower, upper));
     end
     check_idle();
+
+    // saturation, with the case's meta-block that leaves no entries sent over and over
+    lone = -1;
+    for (int j = 0; j < block_count; j++)
+      if (empty_block[j]) lone = j;
+    if (lone < 0) fail("the case has no meta-block that leaves no entries");
+    burst_entry = entry_mem[entry_first[lone]][38:0];
+    if (errors_expected >= 16'hFFFE) fail("ERROR_COUNT is too high before the saturation check");
+    send_burst(16'hFFFE - errors_expected);
+    read_expect(AddrErrorCount, 32'h0000_FFFE, RespOkay);
+    send_burst(1);
+    read_expect(AddrErrorCount, 32'h0000_FFFF, RespOkay);
+    send_burst(5);
+    read_expect(AddrErrorCount, 32'h0000_FFFF, RespOkay);
+    check_idle();
+  endtask
+
+  task automatic send_burst(int count);
+    longint start;
+    start = cycle;
+    burst_left = count;
+    wait (burst_left == 0);
+    wait_cycles(64);
+    $display("%0d meta-blocks with no entries taken in %0d cycles", count, cycle - start - 64);
   endtask
 
   task automatic run_modes();
+    int trials;
     check_register_access();
     scribble = 1'b1;
     feeding = 1'b1;
+    start_status_poller();
     check_idle();
+    stop_status_poller();
+    trials = 0;
+    foreach (edge_mem[j])
+      if (j < block_count && edge_mem[j] != EdgeNone) trials++;
+    $display("%0d CONTEXT_MODE writes placed at a first entry, %0d in the case", trials_done, trials);
+    if (trials == 0 || trials_done != trials) fail("the case's writes at a first entry did not all take place");
   endtask
 
   // background register traffic, for the core reset run
@@ -1270,6 +1739,7 @@ module bshe_tb;
     verbose = $test$plusargs("verbose");
     case (test_name)
       "reset_core", "reset_bus", "reset_both": case_name = "stalls";
+      "backpressure": case_name = "workload";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1280,6 +1750,7 @@ module bshe_tb;
     junk_bits = stall_mode || reset_run;
     load_case();
     if (!$value$plusargs("blocks=%d", blocks_used) && reset_run) blocks_used = 6;
+    if (!$value$plusargs("blocks=%d", blocks_used) && test_name == "backpressure") blocks_used = 4;
     if (blocks_used > 0 && blocks_used < block_count) begin
       block_count = blocks_used;
       entry_count = entry_first[block_count];
@@ -1290,6 +1761,7 @@ module bshe_tb;
     cycle_limit = 200000 + 45000 * longint'(block_count) + 4 * longint'(entry_count);
     if (stall_mode) cycle_limit = cycle_limit * 3;
     if (reset_run) cycle_limit = cycle_limit + 600000;
+    if (test_name == "malformed") cycle_limit = cycle_limit + 4 * 65536;
     $display("test %s, seed %0d, clk period %0.3f ns, watchdog %0d cycles", test_name, seed, period_ns,
              cycle_limit);
     loaded = 1'b1;
@@ -1300,6 +1772,7 @@ module bshe_tb;
 
     case (test_name)
       "workload": run_workload();
+      "backpressure": run_backpressure();
       "stalls": run_stalls();
       "smoke", "review", "short_after_long", "switch0": run_plain();
       "malformed": run_malformed();

@@ -104,6 +104,7 @@ class Group:
     errors: list = field(default_factory=list)
     data: bytes = None
     lanes_property: object = None
+    edges: list = None
 
 
 class GroupBuilder:
@@ -473,7 +474,33 @@ def modes():
                                                         50 + index)), config)
                     for index, (transfers, config) in enumerate(group.blocks)]
     groups.append(group)
+    groups.append(write_edge_group())
     return groups
+
+
+# clk edge at which the bench completes a CONTEXT_MODE write, against the edge that accepts the
+# meta-block's first entry. QUEUED sends that entry in the cycle after the last entry of the meta-block
+# before, so that it is taken while that meta-block waits for the encoder.
+EDGE_BEFORE = 1
+EDGE_SAME = 2
+EDGE_AFTER = 3
+QUEUED = 4
+
+
+def write_edge_group():
+    """Short meta-blocks whose CONTEXT_MODE is written one clk edge before, at or after the first entry.
+
+    A write before or at the edge is used by the meta-block. A write after it is used from the next one,
+    so that meta-block keeps the previous mode. Every context maps to tree 0, so the stream decodes
+    whatever mode the header gives.
+    """
+    plan = [(1, EDGE_BEFORE), (2, EDGE_SAME), (2, EDGE_AFTER), (3, 0),
+            (0, QUEUED | EDGE_BEFORE), (1, 0), (3, QUEUED | EDGE_SAME)]
+    data = web_text(1104, 3000)
+    configs = [Config(0x100, 0x060, 0, mode) for mode, _ in plan]
+    group = text_group("CONTEXT_MODE written at the first entry", data, [40] * len(plan), configs, seed=43)
+    group.edges = [edge for _, edge in plan]
+    return group
 
 
 BUILDERS = {"smoke": smoke, "workload": workload, "stalls": stalls, "review": review,
@@ -485,20 +512,24 @@ def build(name):
 
 
 def render(groups, lanes=LANES):
-    """Text of the five vector files of one case."""
+    """Text of the vector files of one case (five, and the write edges where a case has them)."""
     blocks = [block for group in groups for block in group.blocks]
     expected_errors = [error for group in groups for error in group.errors]
     words, errors = encode_stream(blocks, lanes)
     if errors != expected_errors:
         raise AssertionError(f"error increments {errors}, expected {expected_errors}")
     transfers = [word for block, _ in blocks for word in block]
-    return {
+    files = {
         "in": [f"{word:010x}" for word in transfers],
         "cfg": [config.hex_line() for _, config in blocks],
         "out": [f"{word:018x}" for word in words],
         "len": [f"{len(transfers):x}", f"{len(blocks):x}", f"{len(words):x}"],
         "err": [f"{error:x}" for error in errors],
     }
+    edges = [edge for group in groups for edge in (group.edges or [0] * len(group.blocks))]
+    if any(edges):
+        files["edge"] = [f"{edge:x}" for edge in edges]
+    return files
 
 
 def file_text(lines):
