@@ -226,9 +226,13 @@ proc via_boxes {via x y} {
 }
 
 set track_shapes 0
+set track_shapes_checked 0
 set track_examples {}
 proc count_shape {owner layer_name x0 y0 x1 y1} {
-    global track_shapes track_examples dbu
+    global track_shapes track_shapes_checked track_examples dbu reserved_layers
+    if {$layer_name in $reserved_layers} {
+        incr track_shapes_checked
+    }
     if {[on_reserved $layer_name $x0 $y0 $x1 $y1]} {
         incr track_shapes
         if {[llength $track_examples] < 5} {
@@ -304,6 +308,7 @@ set lines [list \
     [format "padded_cells_checked %d" $padded_count] \
     [format "padding_violations %d" $padding_violations] \
     [format "reserved_tracks %s" [join [lmap layer_name $reserved_layers {format "%s:%d" $layer_name [llength [lindex [dict get $reserved $layer_name] 2]]}] " "]] \
+    [format "reserved_layer_shapes_checked %d" $track_shapes_checked] \
     [format "shapes_on_reserved_tracks %d" $track_shapes]]
 if {$off_layer_dbu} {
     set worst [lrange [lsort -integer -decreasing -stride 2 -index 1 $off_layer_nets] 0 9]

@@ -1,6 +1,6 @@
-# Timing views of the final layout at one corner: a Liberty model of the block, or the constraints as applied
-# Environment: PLATFORM_DIR, DEF, SPEF, CORNER (SS, TT or FF), SDC, and LIBERTY or SDC_OUT (outputs)
-# Run one corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+# Timing views of the final layout at one corner and mode: a Liberty model of the block, or the constraints as applied
+# Environment: PLATFORM_DIR, DEF, SPEF, CORNER (SS, TT or FF), MODE (func or shift), SDC, and LIBERTY or SDC_OUT (outputs)
+# Run one corner and mode a session: with several loaded, every view would take the slow corner's clock-to-output.
 
 source [file dirname [info script]]/../flow/settings.tcl
 foreach flavour $threshold_flavours {
@@ -27,9 +27,15 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-if {[info exists ::env(LIBERTY)]} {
-    write_timing_model -library_name bshe_$::env(CORNER) -cell_name bshe $::env(LIBERTY)
-}
 if {[info exists ::env(SDC_OUT)]} {
     write_sdc -map_hpins $::env(SDC_OUT)
+}
+
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, so in shift mode it
+# would leave every gated register out of the model. The enable changes no delay on the tree, so it is released.
+if {[info exists ::env(LIBERTY)]} {
+    if {$::env(MODE) eq "shift"} {
+        unset_case_analysis [get_ports test_mode]
+    }
+    write_timing_model -library_name bshe_$::env(MODE)_$::env(CORNER) -cell_name bshe $::env(LIBERTY)
 }
