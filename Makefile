@@ -153,4 +153,5 @@ flow-clean:
 # ---------------------------------------------------------------------------------------------------------
 
 include mk/handoff.mk
+include mk/proofs.mk
 include mk/ci.mk
