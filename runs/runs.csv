@@ -16,3 +16,5 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 015,2026-12-24,3acc589,5,detail_route,46.8,0.0,8.2,0,0,12688.3,84410,final.def; sign-off drop 1.78/1.82%; drc and port buffers pass
 015,2026-12-24,3acc589,5,eco,46.6,0.0,10.1,0,0,12819.6,86161,routed repair on final.odb; 1751 hold buffers
 016,2026-12-24,e6ae7c4,5,signoff,55.8,0.0,1.2,0,0,12688.3,84410,whole sign-off with --record: 28 checks pass; fails only on the stale pending row of record
+017,2026-12-24,b424e0f,5,detail_route,48.8,0.0,7.7,0,0,12772.5,85015,decoded aux tree reads; rebuilt byte for byte after dd4842b
+017,2026-12-24,b424e0f,5,signoff,54.0,0.0,4.5,0,0,12773.6,85015,whole sign-off with --record: SIGNOFF PASS (lock and record not applicable); figures rewritten
