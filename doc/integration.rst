@@ -39,22 +39,87 @@ at bit level and writes the stream header and the final empty meta-block.
 Pins and routing
 ----------------
 
+Signals use M1 to M7, and M8 and M9 carry power only. The signal pins are on M4 on the west and east
+edges and on M5 on the north and south edges. Each is 0.024 um wide and reaches 0.084 um in from the
+edge, and neighbouring pins stand 0.144 um (three tracks) apart. The table gives their order along each
+edge, counted from the south end of the west and east edges and from the west end of the north and
+south edges. ``bshe_pins.tsv`` lists every pin with its edge, position, layer and centre.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pins in order
+     - Span (um)
    * - West
-     - ``s_axis_*``
+     - M4
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tvalid``
+     - y 90.828 to 100.332
    * - East
-     - ``m_axis_*``
-   * - North
-     - ``s_axil_*``, ``cfg_phase``
+     - M4
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``, ``m_axis_tkeep[0]`` to ``m_axis_tkeep[7]``,
+       ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tuser[0]`` to ``m_axis_tuser[6]``, ``m_axis_tvalid``
+     - y 89.772 to 101.436
    * - South
-     - ``clk`` (middle), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[31]``, ``test_mode``, ``clk``, ``rst_n``,
+       ``scan_out[0]`` to ``scan_out[31]``
+     - x 105.900 to 123.420, ``clk`` at 114.732
+   * - North
+     - M5
+     - ``cfg_phase``, ``s_axil_araddr[0]`` to ``[7]``, ``s_axil_aresetn``, ``s_axil_arready``,
+       ``s_axil_arvalid``, ``s_axil_awaddr[0]`` to ``[7]``, ``s_axil_awready``, ``s_axil_awvalid``,
+       ``s_axil_bready``, ``s_axil_bresp[0]`` to ``[1]``, ``s_axil_bvalid``, ``s_axil_rdata[0]`` to ``[31]``,
+       ``s_axil_rready``, ``s_axil_rresp[0]`` to ``[1]``, ``s_axil_rvalid``, ``s_axil_wdata[0]`` to ``[31]``,
+       ``s_axil_wready``, ``s_axil_wstrb[0]`` to ``[3]``, ``s_axil_wvalid``
+     - x 107.628 to 121.884
 
-Signals use M1 to M7. Every fourth track of M6 and M7 is kept free of the slice's wiring for the chip's
-feed-throughs, and the abstract LEF carries those tracks. M8 and M9 carry power only.
+One track in four of M6 and of M7 is kept free of the slice's wiring for the chip's feed-throughs.
+Counted from the slice's origin, the M6 tracks run at y = 0.016 + 0.064 n um and the M7 tracks at
+x = 0.016 + 0.064 n um, and the reserved ones are those where n is a multiple of 4. That gives 747
+reserved tracks on M6 and 896 on M7, 0.256 um apart. The chip's reserved tracks line up with them when
+a slice is placed unflipped with its origin 0.016 um below a reserved M6 track and 0.016 um to the left
+of a reserved M7 track of the chip. The abstract states no symmetry, since a mirrored slice would move
+its reserved tracks off that grid.
+
+The abstract obstructs M1 to M7 over the whole outline, apart from two kinds of opening. Around each
+reserved track a corridor of 0.096 um stays open (the wire width and one spacing on either side), and
+at each pin a notch as deep as the pin and one spacing wider on either side. Behind the pin the
+obstruction meets the pin's inner end, where the slice's own wire leaves it, so the chip reaches every
+pin from outside the edge. The obstructions carry a design-rule width of one wire, so a feed-through on
+a reserved track is legal against them.
+
+The supply pins are the slice's straps, 1.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Centres (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9
+     - 11
+     - x = 7.556 + 21.504 n
+     - y 2.151 to 189.009
+   * - ``VSS``
+     - M9
+     - 10
+     - x = 18.276 + 21.504 n
+     - y 2.151 to 189.009
+   * - ``VDD``
+     - M8
+     - 18
+     - y = 4.276 + 10.752 n
+     - x 2.160 to 227.232
+   * - ``VSS``
+     - M8
+     - 17
+     - y = 9.636 + 10.752 n
+     - x 2.160 to 227.232
 
 Power
 -----
@@ -69,3 +134,108 @@ Scan
 The slice has 32 scan chains between ``scan_in`` and ``scan_out``, each of at most 600 flip-flops. Shift
 at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds every clock
 gate open, including the one that makes ``cfg_clk``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final layout into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bshe.gds``
+     - layout, with the SRAMs as empty cells
+   * - ``bshe.lef``
+     - abstract with signal pins, supply straps and obstructions
+   * - ``bshe_pins.tsv``
+     - pin order along each edge
+   * - ``bshe_func_SS.lib``, ``bshe_func_TT.lib``, ``bshe_func_FF.lib``
+     - timing models of the functional mode
+   * - ``bshe_shift_SS.lib``, ``bshe_shift_FF.lib``
+     - timing models of scan shift
+   * - ``bshe.v``, ``bshe.spef``
+     - netlist without filler and tap cells, and its parasitics
+   * - ``bshe_func.sdc``, ``bshe_shift.sdc``
+     - constraints of each mode as the slow corner applies them
+   * - ``bshe_rules.txt``
+     - the three product rule figures of the final layout, with what each rule looked at
+
+Timing models
+-------------
+
+Each model is written from the parasitics extracted from the final layout, in a timing session of its
+own for its mode and corner, with propagated clocks. The constraints are the mode's own without the
+input drivers, so no arc holds the delay of the chip's driver. The model has one clock pin, ``clk``. The
+AXI4-Lite arcs count from the ``clk`` edge that raises ``cfg_clk``, which is the edge that ends the cycle
+in which the chip drives ``cfg_phase`` high.
+
+A few properties of the models matter for the chip's timing:
+
+- The setup and hold arcs already hold the slice's 5% derates and no clock uncertainty. The chip adds
+  its own uncertainty and does not derate them again.
+- The clock-to-output arcs are nominal. The chip's 5% derate on cells brings them to the slice's own
+  derated figures.
+- The slice's insertion delay is in the model as clock tree path arcs. With propagated clocks, as at
+  sign-off, the arcs count from the edge at the ``clk`` pin and include the tree. With ideal clocks the
+  timer takes the insertion delay off them.
+- The capacitance of each output pin is the slice's own net behind it, and the timer adds it to the
+  chip's load.
+- The shift models are written with the clock gates' test enable released, because the timer passes no
+  rising edge through a clock gate whose test enable is held at 1. The registers behind clock gates are
+  then timed like the others. The chip holds ``test_mode`` high in shift as usual.
+- The SRAMs have typical views only, so arcs through them are estimates at every corner.
+
+Checks of the views
+-------------------
+
+``make signoff`` runs two checks of the views with the project's other checks. Each writes a report
+and fails on any fault, or when it cannot run.
+
+The abstract check reads the final DEF with the kit's LEF views and holds the abstract against it.
+Every pin must have the DEF's layer, box and direction, touch exactly one edge, and stand in
+``bshe_pins.tsv`` at its position along that edge. No obstruction may overlap a signal pin or come
+within 0.048 um (a half wire and one spacing) of the centre line of a reserved track. Every M1 to M7
+shape of the slice must lie under an obstruction or a pin: the routed and special wires, the metal of
+every via, the DEF's pins, and the LEF pins and obstructions of every standard cell and SRAM. The cut
+layers and the inside of the SRAMs, which the kit gives as LEF only, are not compared.
+
+The model check times the paths from and to a few ports of each interface in OpenSTA, on the full
+netlist with its SPEF, the model's constraints and corner, and compares each with the model's arc at
+zero input slew and the 5 fF output load of the constraints. Setup and hold are taken at the port
+register as the data delay plus the setup or hold time, against the capture clock's latency. The
+clock uncertainty and the pessimism credit against the register that the input delay refers to are
+left out, as in the model. The clock-to-output arcs are compared after the constraints' derate is
+applied to the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports compared
+     - Corners
+   * - Functional
+     - ``s_axis_tdata[0]``, ``s_axis_tdata[38]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``m_axis_tdata[0]``, ``m_axis_tdata[63]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``,
+       ``s_axil_awaddr[0]``, ``s_axil_awvalid``, ``s_axil_wdata[31]``, ``s_axil_arvalid``,
+       ``s_axil_rdata[0]``, ``s_axil_rdata[31]``, ``s_axil_bvalid``, ``s_axil_rvalid``
+     - SS, TT, FF
+   * - Scan shift
+     - ``scan_in[0]``, ``scan_in[31]``, ``scan_out[0]``, ``scan_out[31]``, ``s_axis_tvalid``,
+       ``m_axis_tvalid``
+     - SS, FF
+
+The tolerance is 5 ps. Nearly every arc agrees within 0.6 ps. The exception is the setup arc of
+``s_axil_awaddr[0]``, where the router's timer, which writes the models, gives an AO332 cell on the
+path about 4 ps more than OpenSTA, so the model is pessimistic there by 4.4 ps at SS, 3.2 ps at TT and
+2.5 ps at FF.
+
+Product rule report
+-------------------
+
+``bshe_rules.txt`` gives the three product rule figures of the final layout, measured by the same rule
+check that runs after each stage of the flow, with the checksum of the DEF that it read. It names the
+objects behind each figure: the clock nets above the leaf level for rule (a), the cells that need
+padding for rule (b), and the reserved tracks of M6 and M7 for rule (c). Every figure must be zero, and
+the view is not built otherwise.

@@ -410,8 +410,10 @@ at what 62% utilization gave for the frozen netlist:
    * - Core
      - 225.072 x 186.84 um
 
-The sign-off configuration holds ``die_area_um2`` to at most 43,851. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The locked limits hold ``die_area_um2`` to at most 43,851. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. One has been made since: commit b424e0f decodes the
+aux tree builder's five array reads, whose indices could pass the end of their arrays (design review
+item C5). It added about 1,250 cells, and the outline stayed as frozen.
 
 Floorplan
 ---------
@@ -423,15 +425,23 @@ the synthesized netlist plus the macro area, over the core area, with the placem
 The macros' pins are all on one edge, on M4, and the macros stand upright.
 
 - West. The two entry buffers stand against the west edge with their pin edges facing each other across
-  a 13 um channel, which holds the fill and read logic. The input stream pins are on the west edge.
-- Middle. The lane memories stand in two rows, three in the north row and two in the south, each with its
-  lane logic on its pin side (west). The forward and reverse units and the sequencer sit in the channel
-  between the rows, which is about 17 um high.
+  a 13 um channel. The input stream pins are on the west edge.
+- Middle. The lane memories stand in two rows, lanes 0 to 2 in the north row and lanes 3 and 4 in the
+  south, each with its lane logic on its pin side (west).
 - East. The switch memory closes the rows. The distance memory sits at the east edge beside the aux tree
   builder, the header writer, the emitter and the packer, and the output stream pins are on the east
   edge.
 - North. The AXI4-Lite pins, ``cfg_phase`` and ``bshe_cfg``. South. ``clk`` in the middle, ``rst_n``
   and the scan pins.
+
+Only the macros and pins are placed by script, and the placer finds the cells' places. On the final
+database (``runs/floorplan.png``) it put lane 0 and lane 3 logic into the channel between the entry
+buffers and lane 1 and lane 4 logic into the channel between the rows. The forward unit, the sequencer
+and the reverse unit sit east of the lane 1 memory, beside the switch memory, and the fill logic
+(``bshe_axis_in``) sits in the north between the sequencer and lane 2, about 120 um from the entry
+buffers that it writes. So each entry crosses the die twice, from the input registers at the west edge
+to the fill logic and back to the buffers. Timing is met with that placement, and a placement region at
+the west would shorten those wires.
 
 Every macro has a 1.08 um halo and, on its pin side, a band of free rows sized for five hold buffers on
 each input. The plan's two rows were drawn for 7 or more lanes at the planned cell area. With the measured
@@ -463,8 +473,46 @@ and every run reports their figures, which must all be zero.
 The rule (a) figure counts every wire of a non-leaf clock net on M1 to M5, except wire within 1 um of one of
 the net's own pins. That wire belongs to the via stack from the trunk down to the pin: the track grids of M3,
 M5 and M7 share no point, so a stack always steps sideways a little. The script reports it on a line of its
-own (about 75 um on the final database), and the figure stays zero only while the trunk itself keeps to M6
+own (92.4 um on the final database of run record 017), and the figure stays zero only while the trunk itself keeps to M6
 and M7 (run record 010).
+
+Layout flow
+-----------
+
+The layout is built in stages, each a script in ``flow/`` that starts from the database of the stage
+before and saves its own database and DEF in ``build/flow``. A stage runs again only when the content of
+its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - synthesis
+     - netlist at the slow corner, LVT and SLVT cells, clock gates kept
+   * - floorplan
+     - outline, macros, pins, power grid, reserved-track obstructions
+   * - scan
+     - every flip-flop swapped for its scan twin
+   * - global placement
+     - placement, then the 32 chains stitched by location
+   * - detailed placement
+     - legalization with the padding of rule (b), repair of slew, fanout and setup
+   * - clock tree
+     - trunk on M6 and M7, leaf tree, SRAM clock pins on the register tree, repair of setup and hold
+   * - global route
+     - routing guides, repair with estimated wires
+   * - detailed route
+     - routing, fill, extraction; writes ``final.odb`` and ``final.def``
+   * - ECO
+     - repair of the last misses on the routed database, with incremental routing
+
+The signed-off database is the detailed router's ``final.def``. The sign-off, the GDS merge and the
+hand-off views all read it, and ``make signoff`` builds through the detailed route and no further. The ECO
+stage (``make eco``, ``flow/eco.tcl``) is kept as the scripted stage for late fixes. It reads
+``final.odb`` and writes ``eco.odb`` and ``eco.def``, and it is not in the lineage of the signed-off
+database while the routed database meets every target without it. If a later change needs it, ``make
+signoff`` must build through it and the sign-off must read its DEF.
 
 Power grid
 ----------

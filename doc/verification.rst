@@ -53,8 +53,8 @@ resets have ended, from an unknown start and from a random start.
 Mutants that survive
 --------------------
 
-Three mutants of the draw survive. Two were shown by a proof to change no output, outside the project's
-files, on the RTL at commit ebf6fb4. The third changes only when words leave.
+Three mutants of the draw survive. ``make mutant-proofs`` (outside CI, ``tests/proofs``) proves that the
+two in the header writer change nothing that the block puts out. The third changes only when words leave.
 
 .. list-table::
    :header-rows: 1
@@ -62,26 +62,45 @@ files, on the RTL at commit ebf6fb4. The third changes only when words leave.
    * - Mutant
      - Why no test kills it
    * - ``bshe_header.sv`` 755, bit 3 of ``info_seen_q + 1`` stuck at 1
-     - The counter is read only in one state, where both versions reach 9 in the same cycle. A proof
-       with a shadow counter (abc pdr) showed it.
-   * - ``bshe_header.sv`` 595, ``issue`` stuck at 1
-     - It moves a reset of ``tree_kind_q`` a few cycles earlier while the header waits for output
-       credit, and nothing reads that register in those cycles. A two-copy proof (abc dprove) showed it.
+     - The counter is read only in one state, where both versions reach 9 in the same cycle. The proof
+       pairs the header with a patched copy on free inputs, from all-zero registers, and every header
+       output is equal in every cycle (SBY, scorr and pdr).
+   * - ``bshe_header.sv`` 595, ``issue`` stuck at 1 in the logic of ``tree_kind_q``
+     - It clears ``tree_kind_q`` a few cycles early while the header waits for output credit, so the
+       header's ``ext_addr``, ``aux_tree_sel`` and ``aux_len_sel`` do change in those cycles. The lanes
+       take ``ext_addr`` only with an ``ext_valid`` bit, and the aux tree builder uses the two selects
+       only to pick its answers. The proof compares ``ext_addr`` under ``ext_valid`` and the answers
+       that the selects pick, and every other output in every cycle. The two reader facts were read in
+       the RTL, not proved.
    * - ``bshe_emit.sv`` 777, ``queue_count_q[3]`` stuck at 1
      - The emitter then offers an empty put when its queue is empty. The packer takes it and changes
-       nothing, so under back-pressure a later word leaves one cycle later. The words are equal, and
-       the specification gives no cycle-exact latency, so the bench cannot see it.
+       nothing, so under back-pressure a later word leaves one or more cycles later (in ``stalls``
+       seed 2, word 1,517 is taken 4 cycles later). The words, their order and the meta-block intervals
+       are unchanged, also in the ``backpressure`` run, and the interface page gives no per-word
+       latency, so no check that follows from it can see the change.
+
+Each proof's target also runs a bad mutant that does change an output, and fails unless that one is
+found.
 
 Weaknesses
 ----------
 
-- The aux tree builder reads five arrays with indices that the RTL does not hold inside the array
-  (``len_q``, ``bl_count_q``, ``last_q``, ``cl_hist_q``, ``next_code_q``). No run has shown an index
-  out of range, but the equivalence job must let any netlist value stand for the RTL's unknown there.
+- The emitter mutant above survives.
+- The mutant proofs hold at ``LANES`` = 5 and for the header alone. Unknown reads of the package's
+  lookup tables are taken as zero in both copies.
+- The sign-off's rtl check leaves one compare point (``u_header.bl_count_q[1][1]``, bit 1 of a 16-input
+  population count) to 64 random runs of 20,000 cycles, because its proof stops at the check's conflict
+  budget. That adds about 70 minutes to a whole run. The project's own equivalence check proves the
+  same netlist equal to the RTL.
+- The equivalence job still lets an unknown of the reference match any netlist value, because the
+  reference keeps unknowns from case defaults and from indexed part-selects whose index is wider than
+  their vector (in the lanes, the reverse unit, the header and the emitter). The RTL does not bound
+  those indices, and no run checks them. The aux tree builder's array reads, which the reference
+  flagged as able to pass their arrays' ends, no longer give any (design review item C5).
 - Nothing checks the block at lane counts other than 5 on RTL, except the model at 4 to 12 lanes and
   the RTL units' own benches, which are not kept in the project.
-- The bench does not check throughput under back-pressure, the ``STATUS`` busy and fill bits during
-  traffic, ``ERROR_COUNT`` saturation, a register write in the same cycle as a meta-block's first entry,
-  or ``awvalid`` and ``wvalid`` presented apart.
+- The ``STATUS`` bits are not checked in the reset runs, near meta-blocks of more than 2,048 entries
+  or near meta-blocks left with no entries. A write one edge after the first entry of a meta-block that
+  waits for the encoder is not timed.
 - Scan is checked by the scan shift simulation of the final netlist only; the change from shift back to
   functional mode is not simulated.
