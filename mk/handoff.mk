@@ -225,4 +225,5 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
 	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-run own-checks handoff
+# The floorplan and scan targets and the four-state reset check run here as well as in CI.
+signoff: signoff-run own-checks handoff floorplan-check xprop
