@@ -112,3 +112,89 @@ case, its severity, the fix that the specification now carries, and the test or 
      - ``CONTEXT_MODE`` register, taken in the snapshot and written for every literal type. The match
        finder uses the same mode.
      - Model cases in every context mode, decoded. Bench run ``modes``.
+
+Closure items
+-------------
+
+A reading of the landed design before the first release gave ten more items. They concern verification,
+the sign-off lineage and the documents rather than the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A master may present the AXI4-Lite write address and write data in different cycles, in either
+       order, and hold ``bready`` or ``rready`` low. No bench run did.
+     - minor
+     - None needed in the RTL: a write is accepted once both are valid. The bench now presents them up
+       to 6 cycles apart in both orders, with held responses.
+     - Bench run ``modes``.
+   * - C2
+     - The interface page left the order free for a register write in the cycle of a meta-block's
+       configuration copy, so no test could check it.
+     - minor
+     - The page now gives the outcome by ``clk`` edge: a write completed at or before the edge that
+       accepts the first entry is used by that meta-block.
+     - Bench run ``modes``: ``CONTEXT_MODE`` written one edge before, at and after the first entry,
+       checked against model vectors.
+   * - C3
+     - ``STATUS`` busy and fill were never read during traffic, and ``ERROR_COUNT`` never reached
+       saturation.
+     - minor
+     - The interface page gives the windows in which each bit must read 0 or 1. The bench reads them
+       throughout and drives ``ERROR_COUNT`` to 65,535.
+     - Bench runs ``stalls``, ``backpressure``, ``modes`` and ``malformed``.
+   * - C4
+     - The throughput figure was measured only with the output never stalled.
+     - minor
+     - A run holds ``m_axis_tready`` low every third cycle and prints its own figure.
+     - Bench run ``backpressure``: 28,706 cycles a meta-block (bound 36,000).
+   * - C5
+     - The aux tree builder read five arrays with indices wider than the arrays, so the equivalence
+       reference had an unknown there and the netlist any value.
+     - minor
+     - Each read is a decode over the array's entries, and an index outside reads zero (commit b424e0f).
+       The reference no longer flags an index that can pass an array's end.
+     - Equivalence check of the final netlist, sign-off rtl and equiv.
+   * - C6
+     - Two surviving mutants were claimed equivalent by proofs that the project did not keep, and a
+       third is visible only in the timing of output words.
+     - minor
+     - The two proofs are kept and rerun by ``make mutant-proofs``. The one on ``tree_kind_q`` showed
+       that the mutant does change three header outputs, in cycles where no reader takes them, and the
+       verification page now says so. The third stays a survivor. The back-pressure run was tried
+       against it and does not see it, because the words, their order and the meta-block intervals are
+       unchanged.
+     - ``make mutant-proofs``; doc/verification.rst lists the survivor.
+   * - C7
+     - The sign-off's rtl check left one compare point to random cycles and took 88 minutes.
+     - note
+     - The check leaves to random runs every compare point that its SAT step does not settle within
+       3,000 conflicts, and those runs take over an hour here. The points are bit 1 of the header's
+       counts of code lengths, each a count of 16 compares that synthesis builds as an adder tree. The
+       count is plain RTL and no setting moves the limit, so nothing was changed. The project's
+       equivalence check proves the same netlist.
+     - Run records 017 and 018.
+   * - C8
+     - No document said which database is signed off, or that the ECO stage is not in its lineage.
+     - minor
+     - The specification's flow section and the README say that the detailed router's ``final.def`` is
+       signed off and that ``make eco`` runs only on demand.
+     - Sign-off configuration ``[files]``.
+   * - C9
+     - The README's picture showed the wiring, in which only the entry buffers could be told apart.
+     - minor
+     - The picture now outlines and names every macro and colours the standard cells by unit.
+     - ``make floorplan-picture`` (``runs/floorplan.png``).
+   * - C10
+     - The README's table had no line for the SRAM macros.
+     - minor
+     - The table gives 9 macros at 5 lanes and 12 at the planned 8, with the record that set the lane
+       count.
+     - Run record 007.

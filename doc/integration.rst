@@ -124,16 +124,39 @@ The supply pins are the slice's straps, 1.6 um wide.
 Power
 -----
 
-The slice's supply pins are its M8 and M9 straps of ``VDD`` and ``VSS``. The chip's grid should meet
-them at every crossing of an M8 and an M9 strap. The static drop inside the slice counts against the
-chip's 2% per rail.
+The slice's supply pins are its M8 and M9 straps of ``VDD`` and ``VSS`` (table above). The chip must
+feed each M9 strap where an M8 strap of the same net crosses it: 198 points on ``VDD`` and 170 on
+``VSS``, which are the sources that the sign-off's drop analysis takes. From those points the slice's
+own static drop is 1.78% on ``VDD`` and 1.82% on ``VSS`` (run record 017), with the requirements' SRAM
+power of 1.8 mW for each 256x128, 2.0 mW for each 2048x39 and 0.4 mW for the 64x28. These figures are
+estimates, because the SRAMs have typical views only.
+
+The requirements allow 2% of drop per rail across the levels, since the drops add. The chip's grid
+therefore has 0.22% on ``VDD`` and 0.18% on ``VSS`` left between its bumps and those points. A chip
+that cannot meet that must feed the slice from more points or take the question back to the slice's
+grid, whose M8 and M9 pitch sets the slice's share.
 
 Scan
 ----
 
-The slice has 32 scan chains between ``scan_in`` and ``scan_out``, each of at most 600 flip-flops. Shift
-at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds every clock
-gate open, including the one that makes ``cfg_clk``.
+The slice has 32 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, of 502 or 503 flip-flops
+each (at most 600). Each stage inverts the bit that it shifts, since the kit's scan flip-flop has only
+an inverted output, so a chain of odd length returns its pattern inverted. On the final database (run record 017) chains
+2, 4, 6, 9, 11, 13, 15, 18, 20, 22, 25, 27, 29 and 31 hold 503 flip-flops and return the pattern
+inverted, and the other 18 hold 502. The flow writes each chain's order to its scan report, and the
+scan shift check of ``make signoff`` flushes a pattern through every chain of the hand-off netlist.
+Shift at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
+every clock gate open, including the one that makes ``cfg_clk``. The shift models ``bshe_shift_SS.lib``
+and ``bshe_shift_FF.lib`` time the chains through the slice.
+
+Hold margins
+------------
+
+The slice's worst hold slack is +4.5 ps at the fast corner, on the input stream's port registers, with
+the SDC's minimum input delay of 0 ps and no driver on the port. The chip keeps that margin when the
+data that it drives into the slice arrives no earlier than the clock edge at the slice's pins. Flat
+timing of a chip with such slices has read hold a few picoseconds worse than the block alone, so the
+chip should time the slices flat or keep a few picoseconds of its own margin at these ports.
 
 Hand-off views
 --------------
