@@ -1,5 +1,6 @@
 name,figure,value
 bshe,bench_metablock_cycles,28707
+bshe,bench_metablock_cycles_backpressure,28706
 bshe,cell_area_um2,12773.6
 bshe,core_area_um2,42052.5
 bshe,die_area_um2,43850.6
