@@ -36,16 +36,19 @@ netlists, and with mutants and coverage. The workload run gives the throughput f
      - Source
    * - cycles per meta-block, workload, 5 lanes
      - 28,707 (goal 36,000)
-     - sign-off run 012
+     - bench ``workload``, sign-off run record 018
+   * - cycles per meta-block, ``m_axis_tready`` low every third cycle
+     - 28,706 (bound 36,000)
+     - bench ``backpressure``
    * - lines covered
      - 99.5%
-     - sign-off run 012
+     - sign-off run record 018
    * - branches covered
-     - 98.6%
-     - sign-off run 012
+     - 98.4%
+     - sign-off run record 018
    * - mutants caught
      - 28 of 30, and 19 of 20 in control logic
-     - sign-off run 012
+     - sign-off run record 018
 
 ``tests/xprop`` is a short four-state simulation in which no control output may be unknown once both
 resets have ended, from an unknown start and from a random start.
