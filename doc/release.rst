@@ -41,7 +41,7 @@ Known limitations
 - The DRC deck ran on 92 of the die's 460 windows, and ASAP7 has no antenna rules.
 - Hold at the fast corner is +4.5 ps at the input stream's port registers with a minimum input delay of
   0 ps. A chip that times the slice flat should expect a few picoseconds less.
-- The sign-off's rtl check leaves one compare point to random cycles. The project's equivalence check
+- The sign-off's rtl check leaves four compare points to random cycles. The project's equivalence check
   proves the final netlist equal to the RTL.
 - One mutant survives (the emitter's ``queue_count_q[3]``), as the verification page explains.
 - The lane count is 5, not the planned 8, so the slice has 9 SRAMs rather than 12 (run record 007).

@@ -91,9 +91,9 @@ Weaknesses
 - The emitter mutant above survives.
 - The mutant proofs hold at ``LANES`` = 5 and for the header alone. Unknown reads of the package's
   lookup tables are taken as zero in both copies.
-- The sign-off's rtl check leaves one compare point (``u_header.bl_count_q[1][1]``, bit 1 of a 16-input
-  population count) to 64 random runs of 20,000 cycles, because its proof stops at the check's conflict
-  budget. That adds about 70 minutes to a whole run. The project's own equivalence check proves the
+- The sign-off's rtl check leaves four compare points (bit 1 of ``u_header.bl_count_q[1]`` to ``[4]``,
+  each a count of 16 compares) to 64 random runs of 20,000 cycles, because its proof stops at the
+  check's conflict budget. That adds about 90 minutes to a whole run (run records 017 and 018). The project's own equivalence check proves the
   same netlist equal to the RTL.
 - The equivalence job still lets an unknown of the reference match any netlist value, because the
   reference keeps unknowns from case defaults and from indexed part-selects whose index is wider than
