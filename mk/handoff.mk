@@ -217,7 +217,7 @@ power-sources: $(FLOW_DIR)/floorplan.def
 	@$(VIEW_ENV) DEF=$< $(TIMER) scripts/power_sources.tcl 2>/dev/null | grep '^sources'
 
 # sign-off
-# The whole run takes 60 to 90 minutes and up to 36 GB, so only one runs at a time. The rtl check alone takes
+# The whole run takes about 110 minutes and up to 36 GB, so only one runs at a time. The rtl check alone takes
 # over an hour when a compare point is left to random cycles. make -k signoff still runs the own checks and
 # the views where the command fails. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
