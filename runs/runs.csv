@@ -19,3 +19,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 017,2026-12-24,b424e0f,5,detail_route,48.8,0.0,7.7,0,0,12772.5,85015,decoded aux tree reads; rebuilt byte for byte after dd4842b
 017,2026-12-24,b424e0f,5,signoff,54.0,0.0,4.5,0,0,12773.6,85015,whole sign-off with --record: SIGNOFF PASS (lock and record not applicable); figures rewritten
 018,2026-12-24,06db845,5,signoff,54.0,0.0,4.5,0,0,12773.6,85040,make signoff from a clean checkout: 28 checks pass; fails only on record (new backpressure figure not in runs/signoff.csv; recorded in 714d860)
+019,2026-12-24,1fb14ac,5,signoff,54.0,0.0,4.5,0,0,12773.6,85040,make signoff --release from a clean checkout: SIGNOFF PASS (29 checks; record and lock pass); own checks pass; release 1.0
