@@ -171,7 +171,7 @@ the sign-off lineage and the documents rather than the architecture.
        verification page now says so. The third stays a survivor. The back-pressure run was tried
        against it and does not see it, because the words, their order and the meta-block intervals are
        unchanged.
-     - ``make mutant-proofs``; doc/verification.rst lists the survivor.
+     - ``make mutant-proofs``; the Verification page (Mutants that survive) lists the survivor.
    * - C7
      - The sign-off's rtl check left one compare point to random cycles and took 88 minutes.
      - note
@@ -180,7 +180,7 @@ the sign-off lineage and the documents rather than the architecture.
        counts of code lengths, each a count of 16 compares that synthesis builds as an adder tree. The
        count is plain RTL and no setting moves the limit, so nothing was changed. The project's
        equivalence check proves the same netlist.
-     - Run records 017 and 018.
+     - Run records 017, 018 and 019.
    * - C8
      - No document said which database is signed off, or that the ECO stage is not in its lineage.
      - minor

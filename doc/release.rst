@@ -4,27 +4,29 @@ Release
 Release 1.0
 -----------
 
-Release 1.0 is the ``bshe`` slice at ``LANES`` = 5 as the commit that passes the whole sign-off builds
-it. It is prepared but not yet released: the last whole run (record 018, ``make signoff`` from a clean
-checkout of commit 06db845) ended ``SIGNOFF FAIL`` on the record check alone, because the new
-back-pressure figure was missing from ``runs/signoff.csv``. The figure is recorded since, and nothing
-that the layout or the views depend on has changed. The release is made when a whole run on the
-release commit ends in ``SIGNOFF PASS``, and this page then names that commit and run.
+Release 1.0 is the ``bshe`` slice at ``LANES`` = 5 that commit 1fb14ac builds. The whole run of record
+019, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, ended
+``SIGNOFF PASS`` with the release bars: nothing stood open in ``signoff/pending`` or ``tb/pending``.
+Later commits change only the documents and the run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
+   * - Commit
+     - 1fb14ac
    * - Layout and views
-     - built from a clean checkout of commit 06db845 (run record 018); the final DEF is byte for byte
-       that of run record 017
+     - built from a clean checkout of 1fb14ac (run record 019); the final DEF is byte for byte that of
+       run records 017 and 018
    * - RTL
      - frozen at ebf6fb4, with the aux tree builder's decoded reads of b424e0f
    * - Sign-off
-     - run record 018: 28 checks passed, record failed on the missing figure
+     - run record 019, ``signoff run signoff/bshe.toml --release``: ``SIGNOFF PASS``, 29 checks passed,
+       frozen, antenna, rebuilt, levels and faults not applicable (summary lines in
+       ``runs/excerpts/019-signoff-release.txt``)
    * - Own checks
-     - all passed in run record 018 (excerpts/018-own-checks.txt)
+     - all passed in run record 019 (``runs/excerpts/019-own-checks.txt``)
 
 The measured targets are in the README's table, each with the check that gave it. The hand-off views
 are built by ``make handoff`` into ``build/handoff`` and listed in the integration notes: GDS, abstract
@@ -38,7 +40,12 @@ Known limitations
   estimates at every corner.
 - The GDS holds the SRAMs as empty cells, which the chip's merge must fill. LVS took them as black boxes
   with their LEF pins.
-- The DRC deck ran on 92 of the die's 460 windows, and ASAP7 has no antenna rules.
+- The DRC deck ran on 92 of the die's 460 windows, and ASAP7 has no antenna rules. In those windows
+  the sign-off found 41,764 markers in 12 rules that the kit's stock blocks also break (via enclosure
+  rules V2.M3, V4.M5, V5.M6 and V7.M8 AUX.2, M1.S.2, LIG.S.4-5, M4 and M5 spacing, LIG.LISD.S.7 and
+  V0.S.1) and did not judge them; run record 019 lists the counts.
+- ASAP7 has no LVS deck. The sign-off's lvs traced the GDS's metal and vias to the cells' pins (no
+  shorts, no opens over 87,230 nets) and extracted no device.
 - Hold at the fast corner is +4.5 ps at the input stream's port registers with a minimum input delay of
   0 ps. A chip that times the slice flat should expect a few picoseconds less.
 - The sign-off's rtl check leaves four compare points to random cycles. The project's equivalence check

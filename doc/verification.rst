@@ -25,7 +25,7 @@ distance code from 16 to 63 and random extra bits.
 Testbench
 ---------
 
-The runs are listed in ``tb/README.rst``. ``signoff`` runs them in Verilator on the RTL and on both
+The runs are listed in the Testbench page under ``tb/``. ``signoff`` runs them in Verilator on the RTL and on both
 netlists, and with mutants and coverage. The workload run gives the throughput figure.
 
 .. list-table::
@@ -36,19 +36,19 @@ netlists, and with mutants and coverage. The workload run gives the throughput f
      - Source
    * - cycles per meta-block, workload, 5 lanes
      - 28,707 (goal 36,000)
-     - bench ``workload``, sign-off run record 018
+     - bench ``workload``, sign-off run record 019
    * - cycles per meta-block, ``m_axis_tready`` low every third cycle
      - 28,706 (bound 36,000)
      - bench ``backpressure``
    * - lines covered
      - 99.5%
-     - sign-off run record 018
+     - sign-off run record 019
    * - branches covered
      - 98.4%
-     - sign-off run record 018
+     - sign-off run record 019
    * - mutants caught
      - 28 of 30, and 19 of 20 in control logic
-     - sign-off run record 018
+     - sign-off run record 019
 
 ``tests/xprop`` is a short four-state simulation in which no control output may be unknown once both
 resets have ended, from an unknown start and from a random start.
@@ -93,7 +93,7 @@ Weaknesses
   lookup tables are taken as zero in both copies.
 - The sign-off's rtl check leaves four compare points (bit 1 of ``u_header.bl_count_q[1]`` to ``[4]``,
   each a count of 16 compares) to 64 random runs of 20,000 cycles, because its proof stops at the
-  check's conflict budget. That adds about 90 minutes to a whole run (run records 017 and 018). The project's own equivalence check proves the
+  check's conflict budget. That adds about 90 minutes to a whole run (run records 017 to 019). The project's own equivalence check proves the
   same netlist equal to the RTL.
 - The equivalence job still lets an unknown of the reference match any netlist value, because the
   reference keeps unknowns from case defaults and from indexed part-selects whose index is wider than
