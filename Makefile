@@ -45,7 +45,7 @@ $(FLOW_DIR)/synth/bshe.v: $(FLOW_DIR)/synth.inputs
 	@grep -E "FLOW-040|^cells|^area" $(FLOW_DIR)/synth.log
 
 $(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/synth/bshe.v FORCE
-	$(call checksums,$< $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+	$(call checksums,$< $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl \
 		flow/reserved_tracks.tcl scripts/dfm_check.tcl)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
@@ -70,12 +70,21 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
 		|| { tail -n 20 $(FLOW_DIR)/global_place.log; exit 1; }
 	$(DFM_CHECK)
 
-$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/global_place.odb FORCE
-	$(call checksums,$(FLOW_DIR)/global_place.def $(FLOW_COMMON) flow/detail_place.tcl flow/figures.tcl \
+$(FLOW_DIR)/spares.inputs: $(FLOW_DIR)/global_place.odb FORCE
+	$(call checksums,$(FLOW_DIR)/global_place.def $(FLOW_COMMON) flow/spares.tcl scripts/dfm_check.tcl)
+
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.inputs
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/global_place.odb $(PNR) flow/spares.tcl > $(FLOW_DIR)/spares.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/spares.log; exit 1; }
+	$(DFM_CHECK)
+	@tail -n 1 $(FLOW_DIR)/reports/spares.txt
+
+$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/spares.odb FORCE
+	$(call checksums,$(FLOW_DIR)/spares.def $(FLOW_COMMON) flow/detail_place.tcl flow/figures.tcl \
 		scripts/dfm_check.tcl)
 
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
-	$(FLOW_ENV) START_DB=$(FLOW_DIR)/global_place.odb $(PNR) flow/detail_place.tcl > $(FLOW_DIR)/detail_place.log 2>&1 \
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/spares.odb $(PNR) flow/detail_place.tcl > $(FLOW_DIR)/detail_place.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/detail_place.log; exit 1; }
 	$(DFM_CHECK)
 	@cat $(FLOW_DIR)/reports/detail_place_figures.txt
@@ -120,12 +129,13 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(DFM_CHECK)
 	@cat $(FLOW_DIR)/reports/eco_figures.txt $(FLOW_DIR)/reports/eco_route.txt
 
-.PHONY: synth floorplan scan global_place detail_place place cts global_route detail_route route eco floorplan-check \
+.PHONY: synth floorplan scan global_place spares detail_place place cts global_route detail_route route eco floorplan-check \
 	flow-images flow-clean
 synth: $(FLOW_DIR)/synth/bshe.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 global_place: $(FLOW_DIR)/global_place.odb
+spares: $(FLOW_DIR)/spares.odb
 detail_place: $(FLOW_DIR)/detail_place.odb
 place: detail_place
 cts: $(FLOW_DIR)/cts.odb
@@ -138,6 +148,7 @@ eco: $(FLOW_DIR)/eco.odb
 floorplan-check: $(FLOW_DIR)/detail_place.odb
 	DB=$< NETLIST=$(FLOW_DIR)/synth/bshe.v PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(FLOW_DIR)/reports/floorplan_check.txt \
 		$(PNR) scripts/floorplan_check.tcl
+	$(FILL_LOGIC_CHECK) --def $(FLOW_DIR)/detail_place.def --report $(FLOW_DIR)/reports/fill_logic_place.txt
 
 flow-images: $(FLOW_DIR)/detail_place.odb
 	for stage in floorplan detail_place; do \

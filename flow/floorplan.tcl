@@ -47,6 +47,7 @@ close $outline
 # macros, pins, taps
 source [file dirname [info script]]/macros.tcl
 source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/regions.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

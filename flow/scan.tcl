@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
         error "scan: no SDF${edge}x${size}_$flavour for [$inst getName]"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set connections {}
     foreach pin {D CLK QN} {
         lappend connections $pin [[$inst findITerm $pin] getNet]
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     dict incr twins [$twin getName]
     incr swapped
 }

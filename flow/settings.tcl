@@ -30,6 +30,7 @@ set pin_layer_vertical M5
 set pin_pitch_tracks 3
 set clock_pin_clearance 4.0
 set tap_distance 25
+set fill_logic_pattern u_axis_in.*
 
 # layers
 set signal_layers M2-M7
@@ -62,13 +63,17 @@ set max_chain_length 600
 set place_density 0.70
 set setup_margin 0
 
+# spares, about half a percent of the cells
+set spare_share 0.005
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_root_clearance 1.5
-set hold_margin 10
+set hold_margin 20
 
 # routing
 # Fill of each threshold flavour, since a filler takes the implant of its neighbours.

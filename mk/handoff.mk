@@ -22,6 +22,8 @@ SCAN_PERIOD_NS ?= 10
 CLK_INSERTION_PS ?= 380
 CFG_CLK_INSERTION_PS ?= 450
 SLVT_MOST ?= 0.25
+# the fill logic within one entry channel width of the entry buffers' pin edges
+FILL_LOGIC_REACH_UM ?= 12.96
 
 CORNERS = SS TT FF
 MODES = func shift
@@ -34,6 +36,8 @@ MACRO_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
 # cell outlines, M2 to M7 and the die, so that macros show as the gaps between the rows
 PICTURE_LAYERS = 100/0 20/0 30/0 40/0 50/0 60/0 70/0 235/0
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF)
+FILL_LOGIC_CHECK = $(PYTHON_KLAYOUT) scripts/unit_place.py --lef $(CELL_LEFS) --unit u_axis_in --macros '^u_buffer_\d+\.' \
+	--within $(FILL_LOGIC_REACH_UM)
 
 # Every stage writes its DEF beside its database.
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
@@ -201,8 +205,14 @@ $(CHECK_DIR)/model_%.pass: $(HANDOFF_DIR)/bshe_%.lib $(HANDOFF_DIR)/bshe.spef $(
 	@grep '^arcs' $(CHECK_DIR)/model_$*.txt
 	@touch $@
 
+# fill logic beside the entry buffers, on the final database
+$(CHECK_DIR)/fill_logic.pass: $(FINAL_DEF) scripts/unit_place.py scripts/floorplan_picture.py
+	@mkdir -p $(dir $@)
+	$(FILL_LOGIC_CHECK) --def $(FINAL_DEF) --report $(CHECK_DIR)/fill_logic.txt
+	@touch $@
+
 OWN_CHECKS = $(CHECK_DIR)/slvt.pass $(CLOCK_CHECKS) $(CHECK_DIR)/scan.pass $(CHECK_DIR)/equivalence.pass \
-	$(CHECK_DIR)/abstract.pass $(MODEL_CHECKS)
+	$(CHECK_DIR)/abstract.pass $(MODEL_CHECKS) $(CHECK_DIR)/fill_logic.pass
 
 .PHONY: own-checks check-slvt check-clocks check-scan check-abstract check-models power-sources
 own-checks: $(OWN_CHECKS)
@@ -225,5 +235,11 @@ SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
 	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The floorplan and scan targets and the four-state reset check run here as well as in CI.
-signoff: signoff-run own-checks handoff floorplan-check xprop
+# The floorplan and scan targets and the four-state reset check run here as well as in CI. The worst paths come
+# from the last run's reports, also after a failed run, for its run record.
+signoff: signoff-run own-checks handoff floorplan-check xprop worst-paths
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/worst_paths.py --run build/signoff/bshe --out $(CHECK_DIR)/worst_paths.rst

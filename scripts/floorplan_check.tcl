@@ -247,11 +247,17 @@ foreach layer_name $spec_reserved_layers {
 }
 
 # scan chains
+# Spare flops stand off the chains with their inputs tied.
 set plain_flops 0
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFF} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[regexp {^S?DFF|^SDF} $master]} {
+            incr spare_flops
+        }
+    } elseif {[regexp {^DFF} $master]} {
         incr plain_flops
     } elseif {[regexp {^SDF} $master]} {
         dict set scan_flops [$inst getName] $inst
@@ -321,7 +327,8 @@ foreach term [$block getBTerms] {
         "chain $chain: $length flops from scan_in\[$chain\] to $end"
 }
 judge [expr {$chains == $spec_chains}] "$chains chains"
-judge [expr {$on_chains == [dict size $scan_flops]}] "$on_chains of [dict size $scan_flops] scan flops on chains, longest $longest"
+judge [expr {$on_chains == [dict size $scan_flops]}] \
+    "$on_chains of [dict size $scan_flops] scan flops on chains, longest $longest ($spare_flops spare flops apart)"
 
 set report [open $::env(REPORT) w]
 foreach line $findings {

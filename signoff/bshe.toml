@@ -18,6 +18,12 @@ gds = "$handoff/bshe.gds"
 [limits]
 size_ratio = 0.75
 
+# The project's own hold bar: flat timing of a chip with these slices has read hold 4 to 6 ps worse than the
+# block alone, so every endpoint keeps 10 ps in both modes and at every corner.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
