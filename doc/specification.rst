@@ -434,14 +434,31 @@ The macros' pins are all on one edge, on M4, and the macros stand upright.
 - North. The AXI4-Lite pins, ``cfg_phase`` and ``bshe_cfg``. South. ``clk`` in the middle, ``rst_n``
   and the scan pins.
 
-Only the macros and pins are placed by script, and the placer finds the cells' places. On the final
-database (``runs/floorplan.png``) it put lane 0 and lane 3 logic into the channel between the entry
-buffers and lane 1 and lane 4 logic into the channel between the rows. The forward unit, the sequencer
-and the reverse unit sit east of the lane 1 memory, beside the switch memory, and the fill logic
-(``bshe_axis_in``) sits in the north between the sequencer and lane 2, about 120 um from the entry
-buffers that it writes. So each entry crosses the die twice, from the input registers at the west edge
-to the fill logic and back to the buffers. Timing is met with that placement, and a placement region at
-the west would shorten those wires.
+Only the macros, the pins and one region are placed by script, and the placer finds the cells' places.
+On the final database (``runs/floorplan.png``) it puts lane 0 and lane 3 logic west of their memories, and
+lane 1 and lane 4 logic into the channel between the rows. The forward unit, the sequencer and the reverse
+unit sit east of the lane 1 memory, beside the switch memory.
+
+The fill logic (``bshe_axis_in``) is held in the channel between the entry buffers by a region. Without it
+the placer put the unit in the north between the sequencer and lane 2, about 120 um from the buffers that it
+writes, so each entry crossed the die twice (release 1.0, run record 019). Its nets explain why. Besides
+the entry data, address and enables to the two buffers (about 75 nets), the unit keeps the meta-block's
+summary registers: the entry count (12 bits) to the sequencer, forward and reverse units and the emitter,
+MLEN (25 bits) to the header, the last B entry (12 bits) to the emitter, and the handshake with the
+sequencer. Counted on the 1.0 database, the unit's nets of 16 pins or fewer reached the sequencer 91 times,
+the header 68, lane 0 37, the forward unit 34 and the emitter 33, against 71 for the two buffers and
+43 for the top level's input registers and buffer multiplexers (``scripts/unit_place.py``, scan nets left
+out), so a placer that weighs every net alike pulls the unit toward its readers. The summary is
+written once a meta-block, and the long wires cost it nothing.
+
+The region is found by query. It spans the channel between the two buffers' pin edges, less the halos
+(23.57 to 34.34 um), and runs from the lowest input stream pin to the highest buffer input pin (81.0 to
+173.9 um), which covers the buffers' write data, address and enable pins. It holds the unit's 197
+registers, and the placer puts the unit's gates beside them. The floorplan check holds every register of
+the unit, and 85% of the gates that the floorplan picture gives the unit, within 12.96 um (the channel
+width) of a buffer's pin edge. The picture's labels also give the unit a few gates of the units that read
+its summary, which is why only a share of the gates is held. On the 1.0 database 26% of the registers and
+19% of the gates met that bound, and the check fails there.
 
 Every macro has a 1.08 um halo and, on its pin side, a band of free rows sized for five hold buffers on
 each input. The plan's two rows were drawn for 7 or more lanes at the planned cell area. With the measured
@@ -491,11 +508,13 @@ its inputs changes.
    * - synthesis
      - netlist at the slow corner, LVT and SLVT cells, clock gates kept
    * - floorplan
-     - outline, macros, pins, power grid, reserved-track obstructions
+     - outline, macros, pins, fill logic region, power grid, reserved-track obstructions
    * - scan
      - every flip-flop swapped for its scan twin
    * - global placement
      - placement, then the 32 chains stitched by location
+   * - spares
+     - spare cell sets in every unit, legalized
    * - detailed placement
      - legalization with the padding of rule (b), repair of slew, fanout and setup
    * - clock tree
@@ -513,6 +532,43 @@ stage (``make eco``, ``flow/eco.tcl``) is kept as the scripted stage for late fi
 ``final.odb`` and writes ``eco.odb`` and ``eco.def``, and it is not in the lineage of the signed-off
 database while the routed database meets every target without it. If a later change needs it, ``make
 signoff`` must build through it and the sign-off must read its DEF.
+
+Spare cells
+-----------
+
+For metal-only changes the spares stage adds 36 sets of spare cells after global placement, 468 cells or
+about 0.5% of the cells. A set holds the netlist's most used cell of each kind, found by query, and a tie
+cell whose low output ties every input of the set. The kit has no multiplexer cell, and the netlist builds
+its multiplexers from AO cells, so the AO kind stands in for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+   * - two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+   * - three-input gate
+     - ``AND3x1``
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI22x1``
+   * - multiplexer, OA
+     - ``AO32x1``, ``OA332x1``
+   * - flip-flop
+     - ``SDFHx1``, clock on ``clk``, data and scan inputs tied
+
+The sets are shared out by the units' named cells, at least one a unit: three for each lane, five for the
+aux tree builder and the emitter, three for the header writer and the reverse unit, and one for each other
+unit. Each set starts on one of its unit's own cells, taken at even steps in row order, and the legalizer
+finds it free sites nearby with the padding of rule (b). The gates, tie cells and tie nets are
+``dont_touch``. The flip-flops are not, because the clock tree builder must reach them, so they hang on
+the tree's leaves. They stand off the scan chains.
+
+Spares are named ``spare_<unit>_<set>_<kind>``, such as ``spare_g_lane2_1_nand2`` or
+``spare_u_emit_4_flop``, and the tie cell ``spare_<unit>_<set>_tie`` with its net ``spare_<unit>_<set>_low``, so a script finds the
+nearest spare of a kind by matching ``spare_*_<kind>`` and sorting by distance.
 
 Power grid
 ----------

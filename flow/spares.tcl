@@ -71,7 +71,7 @@ foreach unit [lsort [dict keys $unit_cells]] {
         lassign [[lindex $cells [expr {int(($index + 0.5) * [llength $cells] / $sets)}]] getLocation] x y
         set prefix spare_${unit}_$index
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         foreach term [$tie_master getMTerms] {
             if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "OUTPUT"} {
                 [$tie findITerm [$term getName]] connect $tie_net
