@@ -196,6 +196,13 @@ def tree_size_groups():
     builder.add([Command(b"\x00\x01\x00\x01\x01", 4, 2, distance_mode="explicit"),
                  Command(b"\x00", 3, 5, distance_mode="explicit")], Config(context_map=(1 << 64) - 1))
     groups.append(builder.finish())
+
+    # Every byte value once, in one literal tree: all 256 lengths are 8, so the code-length code has the one
+    # symbol 8. The switch cost keeps the search to one block type.
+    builder = GroupBuilder("every byte once", seed=30)
+    text = bytes(random.Random(31).sample(range(256), 256))
+    builder.add([Command(text, final=True, distance_mode="explicit")], Config(lit_switch_cost=0xFFF))
+    groups.append(builder.finish())
     return groups
 
 
