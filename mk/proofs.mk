@@ -1,22 +1,37 @@
-# Proofs that two surviving mutants of the header change no output, outside CI
+# Proofs that surviving mutants change no output, outside CI
 
 PROOF_DIR ?= build/proofs
 PROOF_THREADS ?= 4
 PROOF_PATCHES = $(wildcard tests/proofs/*.patch)
 PROOF_MUTANTS = $(patsubst tests/proofs/%.patch,$(PROOF_DIR)/%.sv,$(PROOF_PATCHES))
+PROOF_PAIRS = $(wildcard tests/proofs/*_pair.sv)
 
-.PHONY: mutant-proofs
+# tasks of tests/proofs/mutants.sby, decided ones and those that have had no answer yet
+PROOF_TASKS = info_seen_bit3 tree_kind_ntrees info_seen_bit0 tree_kind_lit_types plain_left_five empty_put \
+	packer_last_any
+OPEN_PROOF_TASKS = cl_written_first decide_any_class pend_less_reset pend_less_bit0 lowest_bit9 lowest_bit7
 
-# Each patch must apply without fuzz, and the copy is renamed so that both versions can be read together.
-$(PROOF_DIR)/%.sv: tests/proofs/%.patch rtl/bshe_header.sv
+.PHONY: mutant-proofs mutant-proofs-open
+
+# Each patch names its RTL file and must apply without fuzz. The copy's module is renamed so that both
+# versions can be read together.
+$(PROOF_DIR)/%.sv: tests/proofs/%.patch $(RTL_SOURCES)
 	@mkdir -p $(dir $@)
-	patch --quiet --fuzz=0 --reject-file=- --output=- rtl/bshe_header.sv $< > $@
-	sed -i 's/^module bshe_header$$/module bshe_header_mutant/' $@
-	grep -q '^module bshe_header_mutant$$' $@
+	source=$$(sed -n '1s|^--- a/||p' $<); module=$$(basename $$source .sv); \
+	patch --quiet --fuzz=0 --reject-file=- --output=- $$source $< > $@ && \
+	sed -i "s/^module $$module\( (\|\$$\)/module $${module}_mutant\1/" $@ && \
+	grep -q "^module $${module}_mutant\( (\|\$$\)" $@
+
+# the packer as it is, under the mutant's name, for the proof that it ignores empty puts
+$(PROOF_DIR)/packer_as_is.sv: rtl/bshe_packer.sv
+	@mkdir -p $(dir $@)
+	sed 's/^module bshe_packer (/module bshe_packer_mutant (/' $< > $@
+	grep -q '^module bshe_packer_mutant (' $@
 
 # sby exits 0 only when every task ends as expected: the real mutants proved, the bad ones failed.
-mutant-proofs: $(PROOF_MUTANTS) tests/proofs/mutants.sby tests/proofs/bshe_header_pair.sv
+mutant-proofs mutant-proofs-open: $(PROOF_MUTANTS) $(PROOF_DIR)/packer_as_is.sv tests/proofs/mutants.sby $(PROOF_PAIRS)
 	PROOF_DIR=$(PROOF_DIR) sby -f -j $(PROOF_THREADS) --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby \
-		> $(PROOF_DIR)/mutants.log 2>&1; status=$$?; \
-		grep -E '\] (DONE|summary: (Elapsed clock|engine_|  failed assertion))' $(PROOF_DIR)/mutants.log; \
+		$(if $(filter mutant-proofs-open,$@),$(OPEN_PROOF_TASKS),$(PROOF_TASKS)) > $(PROOF_DIR)/$@.log 2>&1; \
+		status=$$?; \
+		grep -E '\] (DONE|summary: (Elapsed clock|engine_|  failed assertion))' $(PROOF_DIR)/$@.log; \
 		exit $$status

@@ -1,0 +1,149 @@
+// Emitter and a mutated copy side by side, for the mutant proofs
+module bshe_emit_pair
+  import bshe_pkg::*;
+#(
+  parameter int LANES = 5
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  phase_t                phase,
+  input  logic                  start,
+  input  logic [11:0]           blk_n,
+  input  logic [11:0]           blk_final_b,
+  input  logic [63:0]           snap_cmap,
+  input  logic [LANES-1:0][3:0] lit_num,
+  input  logic [3:0]            lit_first_lane,
+  input  logic [LANES-1:0][3:0] cmd_num,
+  input  logic [3:0]            cmd_first_lane,
+  input  logic [38:0]           buf_rdata,
+  input  logic [127:0]          sw_rdata,
+  input  logic [27:0]           dist_rdata,
+  input  logic [31:0]           ext_data,
+  input  logic [18:0]           aux_code,
+  input  logic [18:0]           aux_type_code,
+  input  logic                  pk_ready
+);
+
+  typedef struct packed {
+    logic             buf_ce;
+    logic [10:0]      buf_addr;
+    logic             sw_ce;
+    logic [7:0]       sw_addr;
+    logic             dist_ce;
+    logic             dist_we;
+    logic [5:0]       dist_addr;
+    logic [27:0]      dist_wdata;
+    logic [LANES-1:0] ext_valid;
+    logic [1:0]       ext_op;
+    logic [2:0]       ext_slot;
+    logic [7:0]       ext_addr;
+    logic [1:0]       aux_code_sel;
+    logic [4:0]       aux_code_sym;
+    logic             aux_type_sel;
+    logic [3:0]       aux_type_sym;
+    logic             pk_valid;
+    logic [63:0]      pk_bits;
+    logic [6:0]       pk_len;
+    logic             pk_last;
+    logic             done;
+  } outputs_t;
+
+  outputs_t original;
+  outputs_t mutant;
+
+  // Both copies get the same read data and answers. That is sound because every request is compared
+  // below, so a copy that asked for something else would already fail.
+  bshe_emit #(
+    .LANES (LANES)
+  ) u_original (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phase          (phase),
+    .start          (start),
+    .blk_n          (blk_n),
+    .blk_final_b    (blk_final_b),
+    .snap_cmap      (snap_cmap),
+    .lit_num        (lit_num),
+    .lit_first_lane (lit_first_lane),
+    .cmd_num        (cmd_num),
+    .cmd_first_lane (cmd_first_lane),
+    .buf_ce         (original.buf_ce),
+    .buf_addr       (original.buf_addr),
+    .buf_rdata      (buf_rdata),
+    .sw_ce          (original.sw_ce),
+    .sw_addr        (original.sw_addr),
+    .sw_rdata       (sw_rdata),
+    .dist_ce        (original.dist_ce),
+    .dist_we        (original.dist_we),
+    .dist_addr      (original.dist_addr),
+    .dist_wdata     (original.dist_wdata),
+    .dist_rdata     (dist_rdata),
+    .ext_valid      (original.ext_valid),
+    .ext_op         (original.ext_op),
+    .ext_slot       (original.ext_slot),
+    .ext_addr       (original.ext_addr),
+    .ext_data       (ext_data),
+    .aux_code_sel   (original.aux_code_sel),
+    .aux_code_sym   (original.aux_code_sym),
+    .aux_code       (aux_code),
+    .aux_type_sel   (original.aux_type_sel),
+    .aux_type_sym   (original.aux_type_sym),
+    .aux_type_code  (aux_type_code),
+    .pk_valid       (original.pk_valid),
+    .pk_bits        (original.pk_bits),
+    .pk_len         (original.pk_len),
+    .pk_last        (original.pk_last),
+    .pk_ready       (pk_ready),
+    .done           (original.done)
+  );
+
+  bshe_emit_mutant #(
+    .LANES (LANES)
+  ) u_mutant (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phase          (phase),
+    .start          (start),
+    .blk_n          (blk_n),
+    .blk_final_b    (blk_final_b),
+    .snap_cmap      (snap_cmap),
+    .lit_num        (lit_num),
+    .lit_first_lane (lit_first_lane),
+    .cmd_num        (cmd_num),
+    .cmd_first_lane (cmd_first_lane),
+    .buf_ce         (mutant.buf_ce),
+    .buf_addr       (mutant.buf_addr),
+    .buf_rdata      (buf_rdata),
+    .sw_ce          (mutant.sw_ce),
+    .sw_addr        (mutant.sw_addr),
+    .sw_rdata       (sw_rdata),
+    .dist_ce        (mutant.dist_ce),
+    .dist_we        (mutant.dist_we),
+    .dist_addr      (mutant.dist_addr),
+    .dist_wdata     (mutant.dist_wdata),
+    .dist_rdata     (dist_rdata),
+    .ext_valid      (mutant.ext_valid),
+    .ext_op         (mutant.ext_op),
+    .ext_slot       (mutant.ext_slot),
+    .ext_addr       (mutant.ext_addr),
+    .ext_data       (ext_data),
+    .aux_code_sel   (mutant.aux_code_sel),
+    .aux_code_sym   (mutant.aux_code_sym),
+    .aux_code       (aux_code),
+    .aux_type_sel   (mutant.aux_type_sel),
+    .aux_type_sym   (mutant.aux_type_sym),
+    .aux_type_code  (aux_type_code),
+    .pk_valid       (mutant.pk_valid),
+    .pk_bits        (mutant.pk_bits),
+    .pk_len         (mutant.pk_len),
+    .pk_last        (mutant.pk_last),
+    .pk_ready       (pk_ready),
+    .done           (mutant.done)
+  );
+
+  // outputs in every cycle
+  always_comb begin
+    assert (mutant == original);
+  end
+
+endmodule
