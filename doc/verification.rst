@@ -56,8 +56,9 @@ resets have ended, from an unknown start and from a random start.
 Mutants that survive
 --------------------
 
-Three mutants of the draw survive. ``make mutant-proofs`` (outside CI, ``tests/proofs``) proves that the
-two in the header writer change nothing that the block puts out. The third changes only when words leave.
+The release draw (the check's default seed, run record 019) leaves three survivors. ``make
+mutant-proofs`` (outside CI, ``tests/proofs``) proves that the two in the header writer change nothing
+that the block puts out. The third changes only when words leave.
 
 .. list-table::
    :header-rows: 1
@@ -76,21 +77,95 @@ two in the header writer change nothing that the block puts out. The third chang
        that the selects pick, and every other output in every cycle. The two reader facts were read in
        the RTL, not proved.
    * - ``bshe_emit.sv`` 777, ``queue_count_q[3]`` stuck at 1
-     - The emitter then offers an empty put when its queue is empty. The packer takes it and changes
-       nothing, so under back-pressure a later word leaves one or more cycles later (in ``stalls``
-       seed 2, word 1,517 is taken 4 cycles later). The words, their order and the meta-block intervals
-       are unchanged, also in the ``backpressure`` run, and the interface page gives no per-word
-       latency, so no check that follows from it can see the change.
+     - The emitter then offers an empty put (no bits, length 0, not last) whenever its queue is empty.
+       The packer takes it and changes nothing. The packer pair of the mutant proofs shows this for
+       every packer output in every cycle. While the packer is stalled, though, the empty put holds the
+       emitter's output register, so later items leave the queue later and a word can leave one or more
+       cycles later. See below.
 
-Each proof's target also runs a bad mutant that does change an output, and fails unless that one is
-found.
+We ran the bench on a copy of the RTL with the emitter's mutant applied and logged the cycle of every
+word taken. In ``stalls`` seed 2, word 1,517 is taken 4 cycles later and the other 1,669 words in the
+same cycles. In ``stalls`` seed 1 and in ``backpressure`` every word is taken in the same cycle, and the
+back-pressure figure stays 28,706 cycles. Every word and the order of the words are unchanged. The
+interface page gives no latency for a word, and the ``STATUS`` bounds are counted from port events, so no
+check that follows from it can see the change. The block's words do not depend on when the emitter reads
+its items, because every read and lookup moves down the emitter's pipeline with its valid bit and a
+fixed latency, and the memories do not change during the data phase. That was read in the RTL, not
+proved, so this mutant stays a survivor.
+
+The mutant check with seed 11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check with seed 11 (``signoff run signoff/bshe.toml --only mutants --seed 11``) draws other
+mutants of the same RTL. It ran on its own, with no other check before it, and asked for nothing
+further. It drew 30 mutants over all modules and 20 more in control logic. In the draw over all modules
+it proved 1 mutant equivalent and set 1 aside, in control logic it proved 2 equivalent, and it set 20
+more aside by rule (RAM pins while idle, unused reads, order of words, scan mode). Each of these was
+replaced by another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught, before the new review meta-block
+     - Caught, after it
+     - Bar
+   * - all modules
+     - 24 of 30 (80%)
+     - 25 of 30 (83%)
+     - 85%
+   * - control logic
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+     - 70%
+
+The six survivors of that draw are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What covers it
+   * - ``bshe_header.sv`` 763, ``arrival.item == 5`` stuck at 1 in the write of ``cl_hist_q``
+     - Symbols 8 and 9 of the code-length histogram then take the counts of every later item, which
+       are those of symbols 14 and 15. The review case now has a meta-block with every byte value once,
+       in one literal tree (``LIT_SWITCH_COST`` 0xFFF keeps the search to one block type). All 256
+       lengths are 8, so the code-length code has the one symbol 8, which the mutant loses. The review
+       run fails on it. A code-length code of the one symbol 9 would need a tree of 512 used symbols,
+       and no case has one.
+   * - ``bshe_header.sv`` 1043, the bound 4 in ``plain_left >= 6'd4`` read as 5
+     - Equivalent, because 4 bits left give the length 4 either way. ``make mutant-proofs`` proves it
+       (``plain_left_five``).
+   * - ``bshe_header.sv`` 389, ``cl_entries[1] != 5'd0`` stuck at 0 in ``cl_written``
+     - We expect it to be equivalent. The count of written code-length code lengths is read only in
+       ``T_HEADER``, and without a single code-length symbol two or more lengths are nonzero there, so
+       the last one is never entry 1. The proof had no answer in 600 seconds.
+   * - ``bshe_header.sv`` 803, ``used_class_q == 2'd2`` stuck at 1 in the logic of ``cl_len_q``
+     - We expect it to be equivalent. The code lengths are then rewritten in the ``T_DECIDE`` step of a
+       simple tree too, but the next tree writes all sixteen from its histogram before it reads them.
+       The proof had no answer in 600 seconds.
+   * - ``bshe_emit.sv`` 433, reset of ``pend_less_q[1]`` lost
+     - We expect it to be equivalent. The length is used only while ``pend_q[1]`` is set, which the
+       reset and the start of every data phase clear, and it is written whenever ``pend_q[1]`` is set.
+       The proof had no answer in 600 seconds.
+   * - ``bshe_forward.sv`` 257, ``lowest_q[9]`` stuck at 0
+     - We expect it to be equivalent. After every step the lowest path is 0, and a lane's cost is below
+       256, so the lowest sum never reaches 512. The proof had no answer in 600 seconds.
+
+The four open proofs are kept and run by ``make mutant-proofs-open``, which fails until they end. No
+port sequence can kill these four if the reasons above hold, so with seed 11 the check stays below its
+bar. The control draw of seed 11 has no survivor.
+
+Each proof target also runs bad mutants that do change an output, and fails unless they are found.
 
 Weaknesses
 ----------
 
-- The emitter mutant above survives.
-- The mutant proofs hold at ``LANES`` = 5 and for the header alone. Unknown reads of the package's
-  lookup tables are taken as zero in both copies.
+- The emitter's mutant of the release draw survives, and four survivors of the mutant check with seed 11
+  have no proof yet. With seed 11 the check fails its bar of 85% for all modules.
+- The new review meta-block covers a code-length code of the one symbol 8, not 9.
+- The mutant proofs hold at ``LANES`` = 5, for the header and the packer alone. Unknown reads of the
+  package's lookup tables are taken as zero in both copies.
 - The sign-off's rtl check leaves four compare points (bit 1 of ``u_header.bl_count_q[1]`` to ``[4]``,
   each a count of 16 compares) to 64 random runs of 20,000 cycles, because its proof stops at the
   check's conflict budget. That adds about 90 minutes to a whole run (run records 017 to 019). The project's own equivalence check proves the
