@@ -164,6 +164,8 @@ Weaknesses
 - The emitter's mutant of the release draw survives, and four survivors of the mutant check with seed 11
   have no proof yet. With seed 11 the check fails its bar of 85% for all modules.
 - The new review meta-block covers a code-length code of the one symbol 8, not 9.
+- The forward pair's bad mutant (``lowest_bit7``) was found by PDR only when run beside the other open
+  tasks, and its trace was never written, so that pair is not yet shown to see a difference.
 - The mutant proofs hold at ``LANES`` = 5, for the header and the packer alone. Unknown reads of the
   package's lookup tables are taken as zero in both copies.
 - The sign-off's rtl check leaves four compare points (bit 1 of ``u_header.bl_count_q[1]`` to ``[4]``,
