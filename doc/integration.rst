@@ -152,11 +152,29 @@ and ``bshe_shift_FF.lib`` time the chains through the slice.
 Hold margins
 ------------
 
-The slice's worst hold slack is +4.5 ps at the fast corner, on the input stream's port registers, with
-the SDC's minimum input delay of 0 ps and no driver on the port. The chip keeps that margin when the
-data that it drives into the slice arrives no earlier than the clock edge at the slice's pins. Flat
-timing of a chip with such slices has read hold a few picoseconds worse than the block alone, so the
-chip should time the slices flat or keep a few picoseconds of its own margin at these ports.
+The slice keeps its own hold margin, because flat timing of a chip with such slices has read hold 4 to 6 ps
+worse than the block alone. The flow repairs hold to 20 ps, and every endpoint has at least +10 ps in both
+modes and at every corner, which the sign-off configuration holds as a goal on ``hold_slack_ns``. The
+worst endpoints are the SRAM inputs of the lanes and the input stream's port registers, with the SDC's
+minimum input delay of 0 ps and no driver on the port (release 1.1, run record 021). The chip keeps the
+slice's margin when the data that it drives into the slice arrives no earlier than the clock edge at the
+slice's pins.
+
+Spare cells
+-----------
+
+The slice holds 36 sets of spare cells for metal-only changes, 468 cells, in every unit's area (three in
+each lane, five in the aux tree builder and the emitter, three in the header writer and the reverse unit,
+one in each other unit). A set has one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AND3x1``, ``AOI21x1``, ``OAI22x1``, ``AO32x1`` (the netlist's multiplexer),
+``OA332x1`` and ``SDFHx1``, all of the LVT flavour, and a ``TIELOx1`` that ties every input of the set.
+The flip-flops are clocked by ``clk`` on the tree's leaves and stand off the scan chains. The cells are
+named ``spare_<unit>_<set>_<kind>`` (kinds ``inverter``, ``buffer``, ``nand2``, ``nor2``, ``and2``,
+``or2``, ``gate3``, ``aoi``, ``oai``, ``mux``, ``oa`` and ``flop``), the tie cell
+``spare_<unit>_<set>_tie`` and its net ``spare_<unit>_<set>_low``. To use a spare, disconnect its inputs
+from the tie net, connect them and its output, and route the changed nets; the specification's Spare
+cells section gives how they are placed. The hand-off netlist carries them, and the Liberty views do not
+see them because nothing of theirs reaches a port.
 
 Hand-off views
 --------------
