@@ -198,3 +198,52 @@ the sign-off lineage and the documents rather than the architecture.
      - The table gives 9 macros at 5 lanes and 12 at the planned 8, with the record that set the lane
        count.
      - Run record 007.
+
+Fill logic region
+-----------------
+
+Release 1.1 moved the fill logic into the entry channel with a placement region and added spare cells.
+The changed Floorplan and Spare cells sections of the specification and their scripts were reviewed by a
+reviewer who had no part in the change, working from the requirements and those sections, on the first
+layout with the region (commit 57463ca). Cases worked without a fault: the summary nets at 952 ps (MLEN
+about 114 um a bit with its repeaters, worst setup +146 ps; entry count and last B entry +175 ps or more;
+hold 20 ps or more), tracks along the channel (about 779 lengthwise on M3, M5 and M7 after rule (c)
+against about 145 nets; 0 overflow, 0 router violations), padding (the 197 padded registers take 7.8% of
+the region's rows), and the spares (flip-flops on leaf nets with inputs tied, tie nets 7 to 9 um with up to
+36 loads, the three rule figures at zero).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The placer keeps every cell that is not a member out of a region, and the region held only the
+       unit's 197 registers. Its 756 unnamed gates were pushed out, 549 into the strip above the region
+       and 50 east of ``u_buffer_1``. 17 of the 39 write data nets were driven from east of
+       ``u_buffer_1``, so 24 data paths crossed that macro twice, and the median register-to-pin wire rose
+       from 53 um (1.0) to 105 um. The fill logic check passed, since the strip lies within its distance.
+     - moderate
+     - The region's members are now the registers and the logic cones that end at them and at the
+       buffers' input pins, back to the first register, macro or port (813 gates).
+     - The fill logic check now also holds every driver of a buffer input pin between the pin edges: it
+       fails on the first region layout (23 outside) and on 1.0 (22), and passes on the release layout.
+   * - F2
+     - The region spanned the whole channel, over both hold-buffer bands, so the hold buffers of the
+       buffers' inputs could not stand beside their pins: 112 stood above and below the region, and 60
+       east of ``u_buffer_1``, reached over the macro.
+     - moderate
+     - The region runs between the bands' inner edges (25.92 to 32.02 um), and the bands stay free for
+       the hold buffers.
+     - The same driver check: the last hold buffer of each input is its driver.
+   * - F3
+     - The documents gave the channel as 12.96 um and the region as starting at the lowest input stream
+       pin. The channel is 12.93 um between the macro edges after snapping, and the region starts at the
+       lowest buffer write data pin (81.0 um), below the stream pins.
+     - minor
+     - The specification now says both. The check keeps the channel's setting of 12.96 um.
+     - Specification, Floorplan.

@@ -451,14 +451,22 @@ the header 68, lane 0 37, the forward unit 34 and the emitter 33, against 71 for
 out), so a placer that weighs every net alike pulls the unit toward its readers. The summary is
 written once a meta-block, and the long wires cost it nothing.
 
-The region is found by query. It spans the channel between the two buffers' pin edges, less the halos
-(23.57 to 34.34 um), and runs from the lowest input stream pin to the highest buffer input pin (81.0 to
-173.9 um), which covers the buffers' write data, address and enable pins. It holds the unit's 197
-registers, and the placer puts the unit's gates beside them. The floorplan check holds every register of
-the unit, and 85% of the gates that the floorplan picture gives the unit, within 12.96 um (the channel
-width) of a buffer's pin edge. The picture's labels also give the unit a few gates of the units that read
-its summary, which is why only a share of the gates is held. On the 1.0 database 26% of the registers and
-19% of the gates met that bound, and the check fails there.
+The region is found by query. It spans the channel between the two buffers' hold-buffer bands (25.92 to
+32.02 um), so that the bands beside the pins stay free for the buffers' hold buffers, and runs from the
+lowest to the highest of the input stream pins and the buffers' input pins (81.0 to 173.9 um), which covers
+the write data, address and enable pins. The placer keeps every other cell out of a region, so its members
+must include the whole entry path. Synthesis leaves the unit's gates unnamed, so the floorplan takes the
+unit's 197 registers and the logic cones that end at them and at the buffers' inputs, back to the first
+register, macro or port: 813 gates, among them the buffers' address and data multiplexers.
+
+The floorplan check holds every register of the unit, and 85% of the gates that the floorplan picture
+gives the unit, within 12.96 um (the channel's setting; the channel is 12.93 um between the macro edges
+after snapping) of a buffer's pin edge, and every driver of a buffer input pin between the two pin
+edges. The picture's labels also give the unit a few gates of the units that read its summary, which is
+why only a share of the gates is held. On the 1.0 database 26% of the registers and 19% of the gates met
+the bound, and 22 of 72 drivers stood outside the channel. A first region that held only the registers
+met the distances but left 23 drivers outside, with write data crossing ``u_buffer_1`` and back
+(design review item F1), and the check fails on both.
 
 Every macro has a 1.08 um halo and, on its pin side, a band of free rows sized for five hold buffers on
 each input. The plan's two rows were drawn for 7 or more lanes at the planned cell area. With the measured

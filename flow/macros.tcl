@@ -118,6 +118,7 @@ place_macro -macro_name [$switch_memory getName] -orientation R0 -exact \
     -location [list [snap $x $site_width] [pin_row $switch_memory [expr {($core_y0 + $core_y1 - $lane_height) / 2}]]]
 
 # fix, and keep a band on each pin side for the hold buffers to come
+set pin_bands {}
 set band_report [open $report_dir/floorplan_macros.txt w]
 foreach inst [concat $entry_buffers $lanes [list $switch_memory $distance_memory]] {
     $inst setPlacementStatus FIRM
@@ -148,6 +149,7 @@ foreach inst [concat $entry_buffers $lanes [list $switch_memory $distance_memory
     }
     # Soft, so that placement leaves the band empty and the legalizer and repairs may still put cells there.
     create_blockage -region $region -soft
+    dict set pin_bands [$inst getName] $region
     puts $band_report [format "%s %s %s at %.3f %.3f pins %s inputs %d band %.3f" [$inst getName] [$master getName] \
         [$inst getOrient] $x0 $y0 $side $inputs $band]
 }

@@ -20,6 +20,29 @@ SCAN_PINS = {"SI", "SE"}
 WIDEST_NET = 16
 
 
+def pin_uses(paths):
+    """Output and clock pins of every master, from the LEF files."""
+    outputs, clocks = {}, {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1].startswith("OUTPUT"):
+                    outputs.setdefault(macro, set()).add(pin)
+                elif words[0] == "USE" and pin and words[1].startswith("CLOCK"):
+                    clocks.setdefault(macro, set()).add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return outputs, clocks
+
+
 def signal_nets(path):
     """Cells and pins of every net, from the NETS section of a DEF."""
     nets = []
@@ -158,25 +181,53 @@ def main():
                 lines.append(f"far {kind} {name} {gap:.1f}")
         lines.append(line)
 
+    # drivers of the macros' inputs, which must stand between the pin edges
+    outputs, clocks = pin_uses(args.lef)
+    masters = {name: master for name, master, *_rest in components}
+    places = {name: (x, y, master, orientation) for name, master, x, y, orientation in components}
+    low = min(min(segment[0], segment[2]) for _name, _side, segment in edges)
+    high = max(max(segment[0], segment[2]) for _name, _side, segment in edges)
+    edge_names = {name for name, *_rest in macros if pattern.search(picture.display(name))}
+    nets_by_pins = signal_nets(args.def_file)
+    outside = []
+    driven = 0
+    for net in nets_by_pins:
+        if not any(name in edge_names and pin not in outputs.get(masters[name], ())
+                   and pin not in clocks.get(masters[name], ()) for name, pin in net):
+            continue
+        for name, pin in net:
+            if name == "PIN" or name in edge_names or pin not in outputs.get(masters.get(name), ()):
+                continue
+            driven += 1
+            x, _y, master, orientation = places[name]
+            width = sizes[master][1] if orientation in ("W", "E", "FW", "FE") else sizes[master][0]
+            if not low <= x + width / 2 <= high:
+                outside.append(picture.display(name))
+    lines.append(f"macro_input_drivers {driven} outside_channel {len(outside)}")
+    for name in outside[:5]:
+        lines.append(f"far driver {name}")
+    if args.within is not None:
+        failed |= driven == 0 or bool(outside)
+
     # what the unit's nets reach: other units, macros and ports, one count per net and place
     reach = collections.Counter()
     macro_names = {name for name, *_rest in macros}
     skipped = 0
-    for net in signal_nets(args.def_file):
+    for net in nets_by_pins:
         if not any(unit_of.get(name) == args.unit for name, _pin in net):
             continue
         if len(net) > WIDEST_NET or any(pin in SCAN_PINS for _name, pin in net):
             skipped += 1
             continue
-        places = set()
+        places_reached = set()
         for name, _pin in net:
             if name == "PIN":
-                places.add("ports")
+                places_reached.add("ports")
             elif name in macro_names:
-                places.add("macro " + re.sub(r"\.u_macro$", "", picture.display(name)))
+                places_reached.add("macro " + re.sub(r"\.u_macro$", "", picture.display(name)))
             elif name in unit_of and unit_of[name] != args.unit:
-                places.add("unit " + unit_of[name])
-        reach.update(places)
+                places_reached.add("unit " + unit_of[name])
+        reach.update(places_reached)
     lines.append(f"nets_left_out {skipped} (scan, or more than {WIDEST_NET} pins)")
     for place, count in reach.most_common():
         lines.append(f"nets_to {place.replace(' ', '_', 1)} {count}")
