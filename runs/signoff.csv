@@ -1,15 +1,15 @@
 name,figure,value
 bshe,bench_metablock_cycles,28707
 bshe,bench_metablock_cycles_backpressure,28706
-bshe,cell_area_um2,13691.4
+bshe,cell_area_um2,13760.3
 bshe,core_area_um2,42052.5
 bshe,die_area_um2,43850.6
 bshe,excepted_endpoints,0
 bshe,exceptions,4
-bshe,hold_slack_ns,0.01367
+bshe,hold_slack_ns,0.012835
 bshe,period_ns,0.952
-bshe,power_mw,68.7022
-bshe,setup_slack_ns,0.061208
+bshe,power_mw,68.5841
+bshe,setup_slack_ns,0.04402
 bshe,synth_cells,78167
 bshe,timed_endpoints,66524
-bshe,wire_length_um,593633
+bshe,wire_length_um,570976
