@@ -154,11 +154,13 @@ Hold margins
 
 The slice keeps its own hold margin, because flat timing of a chip with such slices has read hold 4 to 6 ps
 worse than the block alone. The flow repairs hold to 20 ps, and every endpoint has at least +10 ps in both
-modes and at every corner, which the sign-off configuration holds as a goal on ``hold_slack_ns``. The
-worst endpoints are the SRAM inputs of the lanes and the input stream's port registers, with the SDC's
-minimum input delay of 0 ps and no driver on the port (release 1.1, run record 021). The chip keeps the
-slice's margin when the data that it drives into the slice arrives no earlier than the clock edge at the
-slice's pins.
+modes and at every corner, which the sign-off configuration holds as a goal on ``hold_slack_ns``. On the
+release 1.1 database (run record 021) the worst endpoints at the fast corner are scan inputs between
+neighbouring flip-flops (+12.8 ps in shift mode), the ``scan_in`` port path (+14.2 ps) and the lane
+memories' inputs (+14.3 ps). The input ports are timed with the SDC's minimum input delay of 0 ps and no
+driver, so the chip keeps the slice's margin when the data that it drives into the slice arrives no
+earlier than the clock edge at the slice's pins. The margin cost about 11,800 hold buffers against
+release 1.0 (run record 020).
 
 Spare cells
 -----------

@@ -72,8 +72,10 @@ and at every corner.
      - 96,882 / 13,688.7
 
 Only 20 ps reached the goal. Most of the new buffers sit on short paths between neighbouring scan flip-flops
-(``QN`` to ``SI``), whose hold at the fast corner lay between 10 and 20 ps. The setup slack did not fall,
-because the fill logic's move shortened the entry paths.
+(``QN`` to ``SI``), whose hold at the fast corner lay between 10 and 20 ps. These layouts had the first
+region. With the final region the same margin gave +12.8 ps (shift, FF) and setup +44.0 ps (func, SS),
+with 15,265 hold buffers, 97,991 cells and 13,757.6 um2 in the flow's count; ``signoff run --only`` on it
+with ``--record`` (eleven checks) passed and wrote the figures that the release run compares.
 
 Spare cells
 -----------
