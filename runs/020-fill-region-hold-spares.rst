@@ -24,12 +24,26 @@ On the 1.0 database (run record 019) the fill logic sat in the north, between th
     UNIT PLACE FAIL
 
 The block summary registers (entry count, MLEN, last B entry) and their logic outnumber the entry nets to
-the buffers, and the placer weighs every net alike, so it pulled the unit toward their readers. The
-check failed there, as it must. The floorplan now sets a region between the buffers' pin edges (23.57 to
-34.34 um wide, 81.0 to 173.9 um high, from the lowest stream pin to the highest buffer input) and puts the
-unit's 197 registers into it. On the placed database every register is within 6.4 um of a pin edge and
-91.2% of the unit's gates within 12.96 um; the check's bar for gates is 85%, because the picture's labels
-also give the unit some gates of the units that read its summary (specification, Floorplan).
+the buffers, and the placer weighs every net alike, so it pulled the unit toward their readers. The check
+failed there, as it must.
+
+The first region (commit 75b4351) spanned the whole channel and held only the unit's 197 registers. Every
+register then stood within 6.4 um of a pin edge and 91.9% of the unit's gates within 12.96 um, so the
+check passed. The design review of the change (items F1 to F3) showed that the placer keeps every other
+cell out of a region: the unit's gates were pushed into the strip above it and east of ``u_buffer_1``, 24
+write data paths crossed that macro twice, and the hold buffers of the buffer inputs could not stand in
+their bands. A whole release run had started on that layout (commit bde4f5c) and was stopped after its
+first checks, because the layout was to change.
+
+The region now runs between the bands' inner edges (25.92 to 32.02 um, 81.0 to 173.9 um) and holds the
+registers and the 813 gates of the logic cones that end at them and at the buffers' inputs. The check
+gained a third bar, every driver of a buffer input between the pin edges (85% is the bar for gates,
+because the picture's labels also give the unit some gates of the units that read its summary)::
+
+    layout                 registers within   gates within   drivers outside
+    1.0 (run 019)          0.264              0.188          22 of 72       FAIL
+    first region           1.000              0.919          23 of 70       FAIL
+    region with cones      1.000              0.984           0 of 77       PASS
 
 Hold margin
 -----------
