@@ -307,9 +307,13 @@ def main():
         chains = trace_chains(instances, assigns, scan_inputs, scan_outputs)
 
         problems = []
+        # Spare flip-flops stand off the chains, with their inputs tied (specification, Spare cells).
         flops = {name for name, (cell, _) in instances.items() if FLOP.match(cell)}
+        spares = {name for name in flops if name.startswith("spare_")}
         chained = [name for order, _ in chains for name, _ in order]
-        outside = sorted(flops - set(chained))
+        outside = sorted(flops - spares - set(chained))
+        if spares & set(chained):
+            problems.append(f"{len(spares & set(chained))} spare flops on a chain")
         if outside:
             problems.append(f"{len(outside)} flops in no chain ({', '.join(outside[:5])})")
         for index, (order, _) in enumerate(chains):
