@@ -1,13 +1,16 @@
 Release
 =======
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is the ``bshe`` slice at ``LANES`` = 5 that commit 1fb14ac builds. The whole run of record
-019, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, ended
-``SIGNOFF PASS`` with the release bars: nothing stood open in ``signoff/pending`` or ``tb/pending``.
-Later commits change only the documents and the run records.
+Release 1.1 is the same RTL, outline, pins and constraints as 1.0, laid out again. The fill logic stands
+in the channel between the entry buffers, every endpoint keeps at least +10 ps of hold in both modes and
+at every corner, and 36 sets of spare cells stand in every unit for metal-only changes. Commit 3d95791
+builds it. The whole run of record 021, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of that commit, ended ``SIGNOFF PASS`` with the release bars, and the project's own checks passed on the
+same database, the equivalence check on a later run of its target. Later commits change only the
+documents and the run records.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +18,68 @@ Later commits change only the documents and the run records.
    * - Item
      - Value
    * - Commit
-     - 1fb14ac
+     - 3d95791 (tag ``v1.1``)
+   * - Layout and views
+     - built from a clean checkout of 3d95791 (run record 021); the final DEF is byte for byte the one of
+       the layout that run record 020 recorded
+   * - RTL
+     - as in 1.0: frozen at ebf6fb4, with the aux tree builder's decoded reads of b424e0f
+   * - Sign-off
+     - run record 021, ``signoff run signoff/bshe.toml --release``: ``SIGNOFF PASS``, 29 checks passed,
+       frozen, antenna, rebuilt, levels and faults not applicable, the goal of +10 ps hold met at
+       +12.8 ps (summary lines in ``runs/excerpts/021-signoff-release.txt``)
+   * - Own checks
+     - all passed on the database of run record 021 (``runs/excerpts/021-own-checks.txt``), the fill
+       logic check among them; the equivalence check gave no answer inside that run (3,976 s) and passed
+       when run again in the same build on the same netlist (102 s)
+
+Against 1.0 the margin cost about 11,800 hold buffers, 986 um2 of cell area (7.7%) and 10 ps of setup
+slack at SS. Wire length rose by 0.6%, and the power read 0.2 mW lower (run record 021).
+
+Known limitations of 1.1:
+
+- The SRAMs have typical views only. Every path through an SRAM, the power and the static drop are
+  estimates at every corner.
+- The GDS holds the SRAMs as empty cells, which the chip's merge must fill. LVS took them as black boxes
+  with their LEF pins.
+- The DRC deck runs on a sample of the die's windows, and ASAP7 has no antenna rules. On
+  this database the release draw and four draws with other seeds checked 246 of the 460 windows, and all
+  passed (run record 021).
+- ASAP7 has no LVS deck. The sign-off's lvs traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- The sign-off's rtl check leaves four compare points to random cycles. The project's equivalence check
+  proves the final netlist equal to the RTL, but its run time is not repeatable: a run without an answer
+  fails it, as in run record 021 (Verification page, Weaknesses).
+- One mutant of the sign-off's draw survives (the emitter's ``queue_count_q[3]``), and the mutant check
+  with seed 11 stays below its bar on four survivors without an answer (Verification page).
+- The lane count is 5, not the planned 8, so the slice has 9 SRAMs rather than 12 (run record 007), and
+  the final database holds 98,052 cells against the planned 80,000, 15,265 of them hold buffers.
+
+Rebuilding 1.0
+~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its commit: check out tag ``v1.0`` (commit 1fb14ac) into a clean
+folder with an empty ``build/`` and run ``make signoff SIGNOFF_FLAGS=--release``. That commit carries
+its own ``runs/signoff.csv``, so the record check compares the figures of run record 019.
+The 1.1 flow is not needed for it: every file that 1.0 builds from is in that commit. It has not been
+rebuilt since run record 019; a clean checkout of 83a8fbd, whose layout and checks are those of 1.0,
+ended ``SIGNOFF PASS`` with the figures of run record 019 on another machine of this kind.
+
+Release 1.0
+-----------
+
+Release 1.0 is the ``bshe`` slice at ``LANES`` = 5 that commit 1fb14ac builds. The whole run of record
+019, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit, ended
+``SIGNOFF PASS`` with the release bars: nothing stood open in ``signoff/pending`` or ``tb/pending``.
+Its later commits up to 1.1 changed the layout flow, the checks and the documents, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - 1fb14ac (tag ``v1.0``)
    * - Layout and views
      - built from a clean checkout of 1fb14ac (run record 019); the final DEF is byte for byte that of
        run records 017 and 018

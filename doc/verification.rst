@@ -36,19 +36,19 @@ netlists, and with mutants and coverage. The workload run gives the throughput f
      - Source
    * - cycles per meta-block, workload, 5 lanes
      - 28,707 (goal 36,000)
-     - bench ``workload``, sign-off run record 019
+     - bench ``workload``, sign-off run records 019 and 021
    * - cycles per meta-block, ``m_axis_tready`` low every third cycle
      - 28,706 (bound 36,000)
      - bench ``backpressure``
    * - lines covered
      - 99.5%
-     - sign-off run record 019
+     - sign-off run records 019 and 021
    * - branches covered
      - 98.4%
-     - sign-off run record 019
+     - sign-off run records 019 and 021
    * - mutants caught
      - 28 of 30, and 19 of 20 in control logic
-     - sign-off run record 019
+     - sign-off run records 019 and 021
 
 ``tests/xprop`` is a short four-state simulation in which no control output may be unknown once both
 resets have ended, from an unknown start and from a random start.
@@ -56,7 +56,7 @@ resets have ended, from an unknown start and from a random start.
 Mutants that survive
 --------------------
 
-The release draw (the check's default seed, run record 019) leaves three survivors. ``make
+The release draw (the check's default seed, run records 019 and 021) leaves three survivors. ``make
 mutant-proofs`` (outside CI, ``tests/proofs``) proves that the two in the header writer change nothing
 that the block puts out. The third changes only when words leave.
 
@@ -170,13 +170,20 @@ Weaknesses
   package's lookup tables are taken as zero in both copies.
 - The sign-off's rtl check leaves four compare points (bit 1 of ``u_header.bl_count_q[1]`` to ``[4]``,
   each a count of 16 compares) to 64 random runs of 20,000 cycles, because its proof stops at the
-  check's conflict budget. That adds about 90 minutes to a whole run (run records 017 to 019). The project's own equivalence check proves the
-  same netlist equal to the RTL.
+  check's conflict budget. The rtl check took 6,312 s in run record 019 and 9,279 s in run record 021,
+  most of a whole run. The project's own equivalence check proves the same netlist equal to the RTL.
 - The equivalence job still lets an unknown of the reference match any netlist value, because the
   reference keeps unknowns from case defaults and from indexed part-selects whose index is wider than
   their vector (in the lanes, the reverse unit, the header and the emitter). The RTL does not bound
   those indices, and no run checks them. The aux tree builder's array reads, which the reference
   flagged as able to pass their arrays' ends, no longer give any (design review item C5).
+- The equivalence check's run time is not repeatable on the same inputs. In run record 021 it gave no
+  answer within its budget (3,976 s, exit 2) inside ``make signoff``, and passed in 102 s when the same
+  target ran again on the same netlist; CI and a copy of the job passed in 75 s and 104 s, and five
+  other tries were stopped after 3 to 21 minutes without an answer. A run without an answer fails the
+  target. The job reads register hints from synthesis only where a folder of them exists when make
+  starts, and synthesis writes none, so every run searches for the relation between the registers
+  unaided. Not yet mended: synthesis is to write its stages for the job, read when the job is written.
 - Nothing checks the block at lane counts other than 5 on RTL, except the model at 4 to 12 lanes and
   the RTL units' own benches, which are not kept in the project.
 - The ``STATUS`` bits are not checked in the reset runs, near meta-blocks of more than 2,048 entries
