@@ -127,12 +127,13 @@ Power
 The slice's supply pins are its M8 and M9 straps of ``VDD`` and ``VSS`` (table above). The chip must
 feed each M9 strap where an M8 strap of the same net crosses it: 198 points on ``VDD`` and 170 on
 ``VSS``, which are the sources that the sign-off's drop analysis takes. From those points the slice's
-own static drop is 1.78% on ``VDD`` and 1.82% on ``VSS`` (run record 017), with the requirements' SRAM
+own static drop is 1.81% on ``VDD`` and 1.86% on ``VSS`` on the release 1.1 database (run record 021;
+1.78% and 1.82% on 1.0, run record 017), with the requirements' SRAM
 power of 1.8 mW for each 256x128, 2.0 mW for each 2048x39 and 0.4 mW for the 64x28. These figures are
 estimates, because the SRAMs have typical views only.
 
 The requirements allow 2% of drop per rail across the levels, since the drops add. The chip's grid
-therefore has 0.22% on ``VDD`` and 0.18% on ``VSS`` left between its bumps and those points. A chip
+therefore has 0.19% on ``VDD`` and 0.14% on ``VSS`` left between its bumps and those points. A chip
 that cannot meet that must feed the slice from more points or take the question back to the slice's
 grid, whose M8 and M9 pitch sets the slice's share.
 
@@ -141,7 +142,7 @@ Scan
 
 The slice has 32 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, of 502 or 503 flip-flops
 each (at most 600). Each stage inverts the bit that it shifts, since the kit's scan flip-flop has only
-an inverted output, so a chain of odd length returns its pattern inverted. On the final database (run record 017) chains
+an inverted output, so a chain of odd length returns its pattern inverted. On the final database (run records 017 and 021) chains
 2, 4, 6, 9, 11, 13, 15, 18, 20, 22, 25, 27, 29 and 31 hold 503 flip-flops and return the pattern
 inverted, and the other 18 hold 502. The flow writes each chain's order to its scan report, and the
 scan shift check of ``make signoff`` flushes a pattern through every chain of the hand-off netlist.
@@ -271,8 +272,10 @@ applied to the model.
 
 The tolerance is 5 ps. Nearly every arc agrees within 0.6 ps. The exception is the setup arc of
 ``s_axil_awaddr[0]``, where the router's timer, which writes the models, gives an AO332 cell on the
-path about 4 ps more than OpenSTA, so the model is pessimistic there by 4.4 ps at SS, 3.2 ps at TT and
-2.5 ps at FF.
+path about 4 ps more than OpenSTA, so the model is pessimistic there by 4.5 ps at SS, 3.2 ps at TT and
+2.5 ps at FF on the release 1.1 database (run record 021; 4.4, 3.2 and 2.5 ps on 1.0, run record 019). On
+that database the hold arc of ``m_axis_tready`` at SS is the other exception: the model asks 151.5 ps
+where the block's own path needs 147.5 ps, pessimistic by 4.0 ps; it agrees within 0.5 ps at TT and FF.
 
 Product rule report
 -------------------
