@@ -9,6 +9,8 @@ SIM_TOOL ?= poppy
 SCAN_SIM = $(SIM_TOOL) sim -nospecify --top scan_shift_tb -f
 
 # equivalence of the last netlist with the RTL
+# The job always reads the synthesis stages as hints, checked for when the recipe runs (a clean make signoff
+# has none when make starts); the check fails without them.
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level below.
 REF_TOOL ?= gatesyn
@@ -46,7 +48,7 @@ budget_wall_s: $(EQUIV_WALL_S)
 threads: $(FLOW_THREADS)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-$(if $(wildcard $(EQUIV_HINTS)),hints: ['in/stages'])
+hints: ['in/stages']
 endef
 export equivalence_job
 
@@ -56,7 +58,8 @@ $(CHECK_DIR)/equivalence.pass: $(EQUIV_NETLIST) rtl/files.f $(wildcard rtl/*.sv)
 	for lib in $(EQUIV_LIBS); do \
 		case $$lib in *.gz) zcat $$lib > $(EQUIV_DIR)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(EQUIV_DIR)/in/lib/ ;; esac; \
 	done
-	$(if $(wildcard $(EQUIV_HINTS)),cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages)
+	@test -f $(EQUIV_HINTS)/hints.lec || { echo "$(EQUIV_HINTS)/hints.lec is missing: synthesis writes it"; exit 1; }
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	cd $(EQUIV_DIR) && $(REF_TOOL) ref --top bshe $(addprefix --lib ,$(addprefix in/lib/,$(notdir $(EQUIV_LIBS:.gz=)))) \
 		--remove-port scan_out --findings in/findings.txt -o in/ref.v $(abspath $(EQUIV_RTL)) > ref.log 2>&1 \
 		|| { tail -n 8 ref.log; exit 1; }

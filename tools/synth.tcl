@@ -57,7 +57,11 @@ set_thread_count $env(THREADS)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $env(SDC)] $env(SDC)
 
 # build
-synthesize
+# -stages writes the design between the inner steps and hints.lec into stages/, which guide the
+# equivalence job's search for the relation between the registers; they change no netlist. Without
+# them the same job passed in 75 s or gave no answer in over an hour on one netlist (run record 021);
+# with them it took about 40 s each time.
+synthesize -stages $out_dir/stages
 report_results
 report_design_area
 report_cell_usage -flat
