@@ -9,8 +9,9 @@ in the channel between the entry buffers, every endpoint keeps at least +10 ps o
 at every corner, and 36 sets of spare cells stand in every unit for metal-only changes. Commit 3d95791
 builds it. The whole run of record 021, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 of that commit, ended ``SIGNOFF PASS`` with the release bars, and the project's own checks passed on the
-same database, the equivalence check on a later run of its target. Later commits change only the
-documents and the run records.
+same database, the equivalence check on a later run of its target. Later commits change the documents,
+the run records, and the synthesis and equivalence job so that the job reads the synthesis stages as
+hints; that change leaves the netlist and the final DEF byte for byte as they are.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +49,9 @@ Known limitations of 1.1:
 - ASAP7 has no LVS deck. The sign-off's lvs traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - The sign-off's rtl check leaves four compare points to random cycles. The project's equivalence check
-  proves the final netlist equal to the RTL, but its run time is not repeatable: a run without an answer
-  fails it, as in run record 021 (Verification page, Weaknesses).
+  proves the final netlist equal to the RTL, but at 3d95791 its run time is not repeatable: a run
+  without an answer fails it, as in run record 021. Later commits give it the synthesis stages as hints
+  (Verification page, Weaknesses).
 - One mutant of the sign-off's draw survives (the emitter's ``queue_count_q[3]``), and the mutant check
   with seed 11 stays below its bar on four survivors without an answer (Verification page).
 - The lane count is 5, not the planned 8, so the slice has 9 SRAMs rather than 12 (run record 007), and

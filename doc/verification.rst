@@ -177,13 +177,14 @@ Weaknesses
   their vector (in the lanes, the reverse unit, the header and the emitter). The RTL does not bound
   those indices, and no run checks them. The aux tree builder's array reads, which the reference
   flagged as able to pass their arrays' ends, no longer give any (design review item C5).
-- The equivalence check's run time is not repeatable on the same inputs. In run record 021 it gave no
+- The equivalence check's run time was not repeatable on the same inputs. In run record 021 it gave no
   answer within its budget (3,976 s, exit 2) inside ``make signoff``, and passed in 102 s when the same
   target ran again on the same netlist; CI and a copy of the job passed in 75 s and 104 s, and five
-  other tries were stopped after 3 to 21 minutes without an answer. A run without an answer fails the
-  target. The job reads register hints from synthesis only where a folder of them exists when make
-  starts, and synthesis writes none, so every run searches for the relation between the registers
-  unaided. Not yet mended: synthesis is to write its stages for the job, read when the job is written.
+  other tries were stopped after 3 to 21 minutes without an answer. The job read register hints from
+  synthesis only where a folder of them existed when make started, and synthesis wrote none. Mended
+  after release 1.1: synthesis writes its stages, and the job always reads them as hints and fails
+  without them. With them the job passed five times out of five on that netlist, in 38 to 42 s (run
+  record 021). No whole ``make signoff`` has run with the change yet.
 - Nothing checks the block at lane counts other than 5 on RTL, except the model at 4 to 12 lanes and
   the RTL units' own benches, which are not kept in the project.
 - The ``STATUS`` bits are not checked in the reset runs, near meta-blocks of more than 2,048 entries

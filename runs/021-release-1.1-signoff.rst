@@ -243,6 +243,19 @@ case kills one survivor, and a proof shows another equivalent. The four others h
 answer in 600 s, so the draw stays at 25 of 30 (Verification page). The emitter's survivor of the release
 draw is exposed by no port sequence that we found; the packer's part of it is proved.
 
+Equivalence with the synthesis stages as hints
+----------------------------------------------
+
+The equivalence job had always searched for the relation between the registers unaided: it reads the
+synthesis stages as hints only where their folder exists, and synthesis wrote none. With
+``synthesize -stages`` the synthesis writes them and a netlist byte for byte equal to that of this run.
+The job of this run, with those stages added as hints and nothing else changed, ran five times on the
+final netlist of this run, two and then three side by side: each ended ``EQUIVALENT`` (exit 0), in 38,
+39, 41, 41 and 42 s, where the same job without hints had passed in 75 to 104 s three times and given no
+answer in up to 3,976 s in six other tries. The synthesis now writes the stages and the job always reads
+them, failing where they are missing; a clean build of that change gives the same final DEF (see the
+commit that makes it). Release 1.1 stays at 3d95791: the change alters no netlist or layout.
+
 Not run or estimated
 --------------------
 
