@@ -253,8 +253,9 @@ The job of this run, with those stages added as hints and nothing else changed, 
 final netlist of this run, two and then three side by side: each ended ``EQUIVALENT`` (exit 0), in 38,
 39, 41, 41 and 42 s, where the same job without hints had passed in 75 to 104 s three times and given no
 answer in up to 3,976 s in six other tries. The synthesis now writes the stages and the job always reads
-them, failing where they are missing; a clean build of that change gives the same final DEF (see the
-commit that makes it). Release 1.1 stays at 3d95791: the change alters no netlist or layout.
+them, failing where they are missing (commit c012df1). A build of that change from an empty ``build/``
+gave the same synthesized netlist and final DEF byte for byte, and its equivalence target passed in
+31 s. Release 1.1 stays at 3d95791: the change alters no netlist or layout.
 
 Not run or estimated
 --------------------
