@@ -139,33 +139,45 @@ The six survivors of that draw are these.
    * - ``bshe_header.sv`` 389, ``cl_entries[1] != 5'd0`` stuck at 0 in ``cl_written``
      - We expect it to be equivalent. The count of written code-length code lengths is read only in
        ``T_HEADER``, and without a single code-length symbol two or more lengths are nonzero there, so
-       the last one is never entry 1. The proof had no answer in 600 seconds.
+       the last one is never entry 1. Proved (``cl_written_first``), below.
    * - ``bshe_header.sv`` 803, ``used_class_q == 2'd2`` stuck at 1 in the logic of ``cl_len_q``
      - We expect it to be equivalent. The code lengths are then rewritten in the ``T_DECIDE`` step of a
        simple tree too, but the next tree writes all sixteen from its histogram before it reads them.
-       The proof had no answer in 600 seconds.
+       Proved (``decide_any_class``), below.
    * - ``bshe_emit.sv`` 433, reset of ``pend_less_q[1]`` lost
      - We expect it to be equivalent. The length is used only while ``pend_q[1]`` is set, which the
        reset and the start of every data phase clear, and it is written whenever ``pend_q[1]`` is set.
-       The proof had no answer in 600 seconds.
+       Proved (``pend_less_reset``), below.
    * - ``bshe_forward.sv`` 257, ``lowest_q[9]`` stuck at 0
      - We expect it to be equivalent. After every step the lowest path is 0, and a lane's cost is below
-       256, so the lowest sum never reaches 512. The proof had no answer in 600 seconds.
+       256, so the lowest sum never reaches 512. Proved (``lowest_bit9``) with ``test_mode`` low, below.
 
-The four open proofs are kept and run by ``make mutant-proofs-open``, which fails until they end. No
-port sequence can kill these four if the reasons above hold, so with seed 11 the check stays below its
-bar. The control draw of seed 11 has no survivor.
+The four proofs that had no answer in 600 seconds now end, because each pair asserts the fact that the
+mutant's harmlessness rests on, beside the output comparison. The header's nonzero code lengths match
+its histogram, so a tree that is not a single symbol reaches ``T_HEADER`` with two or more of them. The
+emitter carries its length fields unchanged while a switch is pending. The forward walk's lowest sum
+stays below 256. Two tasks, ``cl_lengths`` and ``lowest_walk``, prove the header's and the forward walk's
+facts by induction on the original module alone. ``make mutant-proofs`` runs all fifteen tasks: on four
+threads they ended as expected in 7.4 minutes (the longest, ``info_seen_bit0``, 443 s), and run on their
+own the four new proofs took 14 to 64 seconds. The forward proofs hold ``test_mode`` low, so whether
+``lowest_q[9]`` changes an output in scan mode is not decided. The sign-off's mutant check still counts
+these four as survivors, so with seed 11 the check stays below its bar. The control draw of seed 11 has
+no survivor.
 
-Each proof target also runs bad mutants that do change an output, and fails unless they are found.
+Each proof target also runs bad mutants that do change an output, and fails unless they are found. The
+forward pair's bad mutant (``lowest_bit7``) is found by a bounded search at cycle 14, where the walk reads
+one literal with lane costs 175, 159, 143, 156 and 142. The original keeps the lowest sum 142 and the
+mutant 14, so with a literal switch cost of 129 the switch memory's write data differ (0x400F against
+0x4000). The task writes that trace.
 
 Weaknesses
 ----------
 
-- The emitter's mutant of the release draw survives, and four survivors of the mutant check with seed 11
-  have no proof yet. With seed 11 the check fails its bar of 85% for all modules.
+- The emitter's mutant of the release draw survives. Four survivors of the mutant check with seed 11
+  are proved equivalent outside the sign-off, which still counts them, so with seed 11 the check fails
+  its bar of 85% for all modules.
+- The forward pair's proof holds ``test_mode`` low, so ``lowest_q[9]`` in scan mode is not decided.
 - The new review meta-block covers a code-length code of the one symbol 8, not 9.
-- The forward pair's bad mutant (``lowest_bit7``) was found by PDR only when run beside the other open
-  tasks, and its trace was never written, so that pair is not yet shown to see a difference.
 - The mutant proofs hold at ``LANES`` = 5, for the header and the packer alone. Unknown reads of the
   package's lookup tables are taken as zero in both copies.
 - The sign-off's rtl check leaves four compare points (bit 1 of ``u_header.bl_count_q[1]`` to ``[4]``,

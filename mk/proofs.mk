@@ -6,13 +6,13 @@ PROOF_PATCHES = $(wildcard tests/proofs/*.patch)
 PROOF_MUTANTS = $(patsubst tests/proofs/%.patch,$(PROOF_DIR)/%.sv,$(PROOF_PATCHES))
 PROOF_PAIRS = $(wildcard tests/proofs/*_pair.sv)
 
-# tasks of tests/proofs/mutants.sby, decided ones and those that have had no answer yet
-PROOF_TASKS = info_seen_bit3 tree_kind_ntrees info_seen_bit0 tree_kind_lit_types plain_left_five empty_put \
-	packer_last_any
-OPEN_PROOF_CHECKS = pend_less_bit0 lowest_bit7
-OPEN_PROOF_TASKS = cl_written_first decide_any_class pend_less_reset lowest_bit9
+# Tasks of tests/proofs/mutants.sby, the longest first. A task's time limit also counts its wait for a
+# free thread.
+PROOF_TASKS = tree_kind_lit_types info_seen_bit0 plain_left_five info_seen_bit3 tree_kind_ntrees cl_lengths \
+	lowest_walk cl_written_first decide_any_class pend_less_reset pend_less_bit0 lowest_bit9 lowest_bit7 \
+	empty_put packer_last_any
 
-.PHONY: mutant-proofs mutant-proofs-open
+.PHONY: mutant-proofs
 
 # Each patch names its RTL file and must apply without fuzz. The copy's module is renamed so that both
 # versions can be read together.
@@ -29,19 +29,11 @@ $(PROOF_DIR)/packer_as_is.sv: rtl/bshe_packer.sv
 	sed 's/^module bshe_packer (/module bshe_packer_mutant (/' $< > $@
 	grep -q '^module bshe_packer_mutant (' $@
 
-# sby exits 0 only when every task ends as expected: the real mutants proved, the bad ones failed.
+# sby exits 0 only when every task ends as expected: the invariants and the real mutants proved, the bad
+# ones failed.
 mutant-proofs: $(PROOF_MUTANTS) $(PROOF_DIR)/packer_as_is.sv tests/proofs/mutants.sby $(PROOF_PAIRS)
 	PROOF_DIR=$(PROOF_DIR) sby -f -j $(PROOF_THREADS) --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby \
 		$(PROOF_TASKS) > $(PROOF_DIR)/$@.log 2>&1; status=$$?; \
-		grep -E '\] (DONE|summary: (Elapsed clock|engine_|  failed assertion))' $(PROOF_DIR)/$@.log; \
+		grep -E '\] (DONE|summary: (Elapsed clock|engine_|counterexample trace|  failed assertion))' \
+		$(PROOF_DIR)/$@.log; \
 		exit $$status
-
-# The checks run first and on their own, because a failed task writes its trace in a job of its own,
-# which waits for a free thread.
-mutant-proofs-open: $(PROOF_MUTANTS) tests/proofs/mutants.sby $(PROOF_PAIRS)
-	PROOF_DIR=$(PROOF_DIR) sby -f -j $(PROOF_THREADS) --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby \
-		$(OPEN_PROOF_CHECKS) > $(PROOF_DIR)/$@.log 2>&1; checks=$$?; \
-		PROOF_DIR=$(PROOF_DIR) sby -f -j $(PROOF_THREADS) --prefix $(PROOF_DIR)/run tests/proofs/mutants.sby \
-		$(OPEN_PROOF_TASKS) >> $(PROOF_DIR)/$@.log 2>&1; status=$$?; \
-		grep -E '\] (DONE|summary: (Elapsed clock|engine_|  failed assertion))' $(PROOF_DIR)/$@.log; \
-		test $$checks -eq 0 && exit $$status

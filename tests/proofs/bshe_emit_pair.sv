@@ -2,7 +2,8 @@
 module bshe_emit_pair
   import bshe_pkg::*;
 #(
-  parameter int LANES = 5
+  parameter int LANES = 5,
+  parameter bit STRENGTHEN = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -144,6 +145,43 @@ module bshe_emit_pair
   // outputs in every cycle
   always_comb begin
     assert (mutant == original);
+  end
+
+  // A length of a category with no switch pending may differ, as may every stage and queue entry derived
+  // from it, while that stage or entry carries no switch. Asserting this lets the induction close.
+  always_comb begin
+    if (STRENGTHEN) begin
+      if (u_original.pend_q[1]) assert (u_mutant.pend_less_q[1] == u_original.pend_less_q[1]);
+      if (u_original.s3_switch) begin
+        assert (u_mutant.s3_count_less == u_original.s3_count_less);
+        assert (u_mutant.s3_count_code == u_original.s3_count_code);
+      end
+      if (u_original.s4_switch) begin
+        assert (u_mutant.s4_count_extra == u_original.s4_count_extra);
+        assert (u_mutant.s4_count_bits == u_original.s4_count_bits);
+      end
+      if (u_original.s5_switch) begin
+        assert (u_mutant.s5_count_extra == u_original.s5_count_extra);
+        assert (u_mutant.s5_count_bits == u_original.s5_count_bits);
+      end
+      if (u_original.s6_switch) begin
+        assert (u_mutant.s6_count_extra == u_original.s6_count_extra);
+        assert (u_mutant.s6_count_bits == u_original.s6_count_bits);
+      end
+      if (u_original.s7_switch) begin
+        assert (u_mutant.s7_switch_seg == u_original.s7_switch_seg);
+        assert (u_mutant.s7_switch_len == u_original.s7_switch_len);
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (u_original.queue_q[i].has_switch) begin
+          assert (u_mutant.queue_q[i].switch_bits == u_original.queue_q[i].switch_bits);
+          assert (u_mutant.queue_q[i].switch_len == u_original.queue_q[i].switch_len);
+        end
+      end
+      assert (u_mutant.spare_bits_q == u_original.spare_bits_q);
+      assert (u_mutant.spare_len_q == u_original.spare_len_q);
+      assert (u_mutant.spare_last_q == u_original.spare_last_q);
+    end
   end
 
 endmodule
