@@ -211,6 +211,28 @@ $(CHECK_DIR)/fill_logic.pass: $(FINAL_DEF) scripts/unit_place.py scripts/floorpl
 	$(FILL_LOGIC_CHECK) --def $(FINAL_DEF) --report $(CHECK_DIR)/fill_logic.txt
 	@touch $@
 
+# hold buffers by the class of endpoint that they serve, timed at the hold corners in both modes
+# On a database built in another folder, make needs -o with the full paths of the final DEF and the SPEF,
+# or it rebuilds the flow from synthesis.
+HOLD_CELLS ?= hold*
+HOLD_CORNERS = SS FF
+HOLD_SESSIONS = $(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(MODES),$(CHECK_DIR)/hold_buffers/$(corner)_$(mode).tsv))
+
+$(CHECK_DIR)/hold_buffers/%.tsv: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.spef scripts/hold_buffers.tcl flow/settings.tcl \
+		$(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(dir $@)
+	$(VIEW_ENV) SPEF=$(HANDOFF_DIR)/bshe.spef CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+		SDC=constraints/$(word 2,$(subst _, ,$*)).sdc HOLD_CELLS='$(HOLD_CELLS)' REPORT=$@.partial \
+		$(VIEW_TIMER) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers/$*.log 2>&1 \
+		|| { grep -v '^\[' $(CHECK_DIR)/hold_buffers/$*.log | tail -n 8; exit 1; }
+	@mv $@.partial $@
+
+$(CHECK_DIR)/hold_buffers.txt: $(HOLD_SESSIONS) scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py --out $@ $(HOLD_SESSIONS)
+
+.PHONY: hold-buffers
+hold-buffers: $(CHECK_DIR)/hold_buffers.txt
+
 OWN_CHECKS = $(CHECK_DIR)/slvt.pass $(CLOCK_CHECKS) $(CHECK_DIR)/scan.pass $(CHECK_DIR)/equivalence.pass \
 	$(CHECK_DIR)/abstract.pass $(MODEL_CHECKS) $(CHECK_DIR)/fill_logic.pass
 

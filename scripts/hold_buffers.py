@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Hold buffers of the final layout, counted by the class of endpoint that they serve."""
+
+import argparse
+import collections
+import statistics
+import sys
+
+CLASSES = {
+    "scan_si": "scan serial inputs (SI)",
+    "input_port": "input port registers",
+    "sram": "SRAM input pins",
+    "register": "other registers",
+    "output_port": "output ports",
+}
+
+
+class SessionError(Exception):
+    pass
+
+
+def read_session(path):
+    buffers = {}
+    endpoints = {}
+    session = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind == "session" and len(fields) == 4:
+                session = f"{fields[1]} {fields[2]}"
+            elif kind == "buffer" and len(fields) == 5:
+                buffers[fields[1]] = (fields[2], float(fields[3]), tuple(sorted(fields[4].split())))
+            elif kind == "endpoint" and len(fields) == 9:
+                if fields[2] not in CLASSES:
+                    raise SessionError(f"{path}:{number}: unknown class {fields[2]}")
+                slack = None if fields[3] == "none" else float(fields[3])
+                endpoints[fields[1]] = (fields[2], slack, fields[4], int(fields[5]), float(fields[6]),
+                                        float(fields[7]), float(fields[8]))
+            else:
+                raise SessionError(f"{path}:{number}: unparsed line: {line.strip()[:120]}")
+    if session is None:
+        raise SessionError(f"{path}: no session line")
+    if not buffers:
+        raise SessionError(f"{path}: no hold buffers")
+    if not any(record[1] is not None for record in endpoints.values()):
+        raise SessionError(f"{path}: no endpoint has a hold check")
+    return session, buffers, endpoints
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sessions", nargs="+", help="per corner and mode, from hold_buffers.tcl")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # sessions, which must agree on the netlist
+    sessions = {}
+    try:
+        for path in args.sessions:
+            session, buffers, endpoints = read_session(path)
+            if session in sessions:
+                raise SessionError(f"{path}: {session} given twice")
+            sessions[session] = (buffers, endpoints)
+    except (OSError, ValueError, SessionError) as error:
+        print(f"hold buffers: {error}", file=sys.stderr)
+        return 1
+    names = list(sessions)
+    buffers, endpoints = sessions[names[0]]
+    for name in names[1:]:
+        other_buffers, other_endpoints = sessions[name]
+        if other_buffers != buffers:
+            print(f"hold buffers: {name} and {names[0]} differ in their buffers", file=sys.stderr)
+            return 1
+        if {key: value[0] for key, value in other_endpoints.items()} != \
+                {key: value[0] for key, value in endpoints.items()}:
+            print(f"hold buffers: {name} and {names[0]} differ in their endpoints", file=sys.stderr)
+            return 1
+    served = {endpoint for record in buffers.values() for endpoint in record[2]}
+    if served != set(endpoints):
+        print("hold buffers: endpoint list does not match the buffers' cones", file=sys.stderr)
+        return 1
+
+    # worst slack of each endpoint over the sessions
+    worst = {}
+    for name in names:
+        for endpoint, record in sessions[name][1].items():
+            slack = record[1]
+            if slack is not None and (endpoint not in worst or slack < worst[endpoint][0]):
+                worst[endpoint] = (slack, name)
+    endpoint_class = {endpoint: record[0] for endpoint, record in endpoints.items()}
+
+    # A buffer whose cone holds several classes goes to the class of its endpoint with the least hold slack.
+    chosen = collections.Counter()
+    area = collections.Counter()
+    split = collections.Counter()
+    shared = 0
+    untimed = []
+    dangling = []
+    depth = collections.Counter()
+    for buffer, (master, cell_area, cone) in buffers.items():
+        for endpoint in cone:
+            depth[endpoint] += 1
+        if not cone:
+            dangling.append(buffer)
+            continue
+        if len({endpoint_class[endpoint] for endpoint in cone}) > 1:
+            shared += 1
+        for endpoint in cone:
+            split[endpoint_class[endpoint]] += 1 / len(cone)
+        timed = [endpoint for endpoint in cone if endpoint in worst]
+        if not timed:
+            untimed.append(buffer)
+            continue
+        target = min(timed, key=lambda endpoint: (worst[endpoint][0], endpoint))
+        chosen[endpoint_class[target]] += 1
+        area[endpoint_class[target]] += cell_area
+
+    lines = [f"hold buffers {len(buffers)} area_um2 {sum(record[1] for record in buffers.values()):.2f} "
+             f"endpoints {len(endpoints)} sessions {', '.join(names)}",
+             "rule: a buffer serving several classes counts for the class of its endpoint with the least hold slack "
+             "over all sessions",
+             f"buffers serving more than one class {shared}, with no timed endpoint {len(untimed)}, "
+             f"with no endpoint {len(dangling)}",
+             ""]
+
+    # summary table
+    header = f"{'class':<26} {'buffers':>8} {'area_um2':>9} {'split':>8} {'endpoints':>9} {'worst_ps':>9}  at"
+    lines += [header, "-" * len(header)]
+    for key, label in CLASSES.items():
+        members = [endpoint for endpoint, value in endpoint_class.items() if value == key]
+        timed = [endpoint for endpoint in members if endpoint in worst]
+        if not members and not chosen[key]:
+            lines.append(f"{label:<26} {0:>8} {0:>9.2f} {0:>8.1f} {0:>9} {'-':>9}")
+            continue
+        if timed:
+            least = min(timed, key=lambda endpoint: worst[endpoint][0])
+            slack, where = f"{worst[least][0]:.2f}", f"{worst[least][1]} ({least})"
+        else:
+            slack, where = "none", "no hold check in any session"
+        lines.append(f"{label:<26} {chosen[key]:>8} {area[key]:>9.2f} {split[key]:>8.1f} {len(members):>9} "
+                     f"{slack:>9}  {where}")
+    lines.append(f"{'total':<26} {sum(chosen.values()):>8} {sum(area.values()):>9.2f} "
+                 f"{sum(split.values()):>8.1f} {len(endpoints):>9}")
+    lines.append("")
+
+    # per session detail
+    lines.append("per session and class, on each endpoint's worst hold path: endpoints timed, worst slack, hold "
+                 "buffers and their cell delay (mean, max), slack less that delay (mean, least), capture less launch "
+                 "clock net of reconvergence (mean, max, count above 10 ps), hold time of the pin (mean), paths from a "
+                 "port")
+    for name in names:
+        records = sessions[name][1]
+        for key, label in CLASSES.items():
+            timed = [record for record in records.values() if record[0] == key and record[1] is not None]
+            if not timed:
+                continue
+            slack = [record[1] for record in timed]
+            count = [record[3] for record in timed]
+            delay = [record[4] for record in timed]
+            skew = [record[5] for record in timed]
+            hold_time = [record[6] for record in timed]
+            bare = [record[1] - record[4] for record in timed]
+            from_port = sum(1 for record in timed if "/" not in record[2])
+            lines.append(
+                f"{name:<10} {label:<26} timed {len(timed):>6} worst {min(slack):>7.2f} "
+                f"buffers {statistics.mean(count):4.2f} delay {statistics.mean(delay):6.2f} {max(delay):6.2f} "
+                f"without {statistics.mean(bare):6.2f} {min(bare):7.2f} skew {statistics.mean(skew):6.2f} "
+                f"{max(skew):6.2f} {sum(1 for value in skew if value > 10):>5} "
+                f"hold_time {statistics.mean(hold_time):6.2f} from_port {from_port}")
+    lines.append("")
+
+    # Endpoints whose worst path carries hold buffers, and how many of them would still meet hold without that
+    # delay. The cell delay alone is taken off, so a few picoseconds of wire and load change are not counted.
+    bare = {}
+    for name in names:
+        for endpoint, record in sessions[name][1].items():
+            if record[1] is not None and record[3] > 0:
+                value = record[1] - record[4]
+                bare[endpoint] = min(value, bare.get(endpoint, value))
+    lines.append("endpoints with hold buffers on a worst path, and of them the ones below 0 and below 10 ps of slack "
+                 "without the buffers' cell delay, worst over the sessions")
+    for key, label in CLASSES.items():
+        values = [value for endpoint, value in bare.items() if endpoint_class[endpoint] == key]
+        if values:
+            lines.append(f"{label:<26} {len(values):>6} {sum(1 for value in values if value < 0):>6} "
+                         f"{sum(1 for value in values if value < 10):>6}")
+    lines.append("")
+
+    # buffers per endpoint, over all buffers whose cone holds it
+    lines.append("hold buffers in the fanin of each endpoint: mean, max")
+    for key, label in CLASSES.items():
+        members = [endpoint for endpoint, value in endpoint_class.items() if value == key]
+        if members:
+            lines.append(f"{label:<26} {statistics.mean(depth[endpoint] for endpoint in members):5.2f} "
+                         f"{max(depth[endpoint] for endpoint in members):4d}")
+    for buffer in untimed[:20]:
+        lines.append(f"no timed endpoint: {buffer} {' '.join(buffers[buffer][2][:4])}")
+    for buffer in dangling[:20]:
+        lines.append(f"no endpoint: {buffer}")
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:len(CLASSES) + 8]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
