@@ -247,3 +247,63 @@ the region's rows), and the spares (flip-flops on leaf nets with inputs tied, ti
      - minor
      - The specification now says both. The check keeps the channel's setting of 12.96 um.
      - Specification, Floorplan.
+
+ERROR_COUNT clear
+-----------------
+
+Release 1.2 adds the ``ERROR_COUNT`` clear as a metal-only ECO (the ECO page). A reviewer who had no part
+in the change read the requirements, the changed Registers, Access rules and Resets sections of the
+interface page and the ECO page, and worked cases through them on the trial ECO layout, made by a first
+version of the ECO script before the stage was finished. Cases worked without a fault: the clear against a
+count at every edge from E - 3 to E + 3 (the gates give the page's outcomes; the 16 next-state cones of
+the counter, 95 gates, evaluated from the library's functions in 9,824 cases for the 1.1 and the ECO
+connections, with no mismatch, and 2,450 with a wrong gate planted), ``rst_n`` at E, E + 1 and E + 2,
+``s_axil_aresetn`` first sampled low at E and at E + 2, a read at E and at E + 2, the decode (exactly index
+6), the polarity of the two reset tree nets, the path from the AXI4-Lite inputs to the new register (hold
+20.2 ps at FF, setup 766.7 ps at SS), the clear into the counter (setup 698.4 ps at SS, hold 51.8 ps at
+FF), rule (c) on the 128.3 um of new M6 and 15.0 um of new M7 wire (no shape on a reserved track; the
+same test finds 27 to 32 hits at each of the other three track phases), rule (a) (both changed clock nets
+drive only flip-flop clock pins), and the chain (chain 11 grows from 503 to 504, continuous, ``scan_out``
+polarity kept, the scan enable net buffered from ``scan_en`` alone). Item E1 was found while the testbench
+was written from the interface page, before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The interface page gave the second ``clk`` edge after the closing edge as the counting edge of a
+       malformed meta-block. The RTL of 1.1 and 1.2 counts at the third: a read that completes at the
+       closing edge + 3 leaves the count out, and one at + 4 includes it.
+     - moderate
+     - The page gives the third edge, and says where the two edges go (port register, fill control).
+     - Bench runs ``clear_edges`` and ``clear_reads``, which failed on the patched RTL with the second
+       edge and pass with the third.
+   * - E2
+     - The ECO's timing report took the first path that the timer returned for each net and pin, which is
+       one path a clock group with ``cfg_clk`` first, so it hid the ``clk`` group. It listed no counter
+       pin, so the one new path between the clocks was in no report.
+     - moderate
+     - The report takes the least slack over all groups, lists the 16 counter D pins, reads the hand-off
+       parasitics as the other own checks do, and times the 1.1 database the same way for the figures
+       before the ECO.
+     - ``make eco-reports``; run record 022 gives both databases side by side.
+   * - E3
+     - In shift mode the timer leaves the ``cfg_clk`` registers untimed, since its clock gate has its test
+       enable held high, so the two new scan links (``s_axil_awready`` to the clear register, and the
+       inverter to ``s_axil_wready``) have no shift-mode figure in the ECO's own report.
+     - minor
+     - The ECO page says so. The library's SI check is also timed in functional mode, where the links
+       keep 25.2 and 27.0 ps at FF, and the sign-off times shift mode with the clock gate open.
+     - The sign-off's timing check in shift mode.
+   * - E4
+     - A malformed meta-block counted at E is not in a read that completes at E, and the clear removes it,
+       so it is never seen. The page said only that it was cleared.
+     - minor
+     - The page says it.
+     - Bench run ``clear_edges`` (a count at E with a read that completes at E).

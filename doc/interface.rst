@@ -137,6 +137,13 @@ The block checks three cases. A meta-block in which any of them occurs increment
 one, and is still encoded as described. A meta-block left with no entries writes no output word and is
 not counted in ``STATUS``.
 
+A meta-block is closed at the ``clk`` edge that accepts its ``tlast`` entry, or its 2,048th entry where
+that one has no ``tlast``. If the encoder is idle then (``STATUS`` busy reads 0 and no complete
+meta-block waits), a malformed meta-block is counted at the third ``clk`` edge after its closing edge, so
+a read that completes at any later edge includes it. The entry passes the port register and the fill
+control before the encoder takes the meta-block, one edge each. A meta-block that closes while another one is encoded waits, and is counted at
+the edge after the one at which the encoder takes it (see ``STATUS`` below).
+
 .. list-table::
    :header-rows: 1
 
@@ -211,13 +218,45 @@ zero and ignore writes.
        (wraps)
    * - 0x18
      - ``ERROR_COUNT``
-     - RO
+     - RO, a write clears
      - 0
      - 15:0 malformed meta-blocks (saturates)
 
 ``STATUS`` and ``ERROR_COUNT`` are cleared by ``rst_n``. A meta-block counts as written in ``STATUS``
 in the cycle after its last word is taken. The other registers are cleared by
 ``s_axil_aresetn``.
+
+A write to ``ERROR_COUNT`` gets OKAY and clears the count, whatever its data and ``wstrb`` (0 included),
+so that software can clear it between jobs without ``rst_n``. Release 1.1 and earlier took such a write
+as one to a read-only register and kept the count. Counting from the edge E at which the write completes
+(below), the count is held at zero at the next two ``clk`` edges, E + 1 and E + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Read that completes at E
+     - Returns the count from before the write.
+   * - Read that completes at E + 2 or later
+     - Returns 0, plus the malformed meta-blocks counted at E + 3 or later.
+   * - Malformed meta-block counted at E or earlier
+     - Cleared with the rest of the count. A read that completes at E does not include a count at E,
+       so such a meta-block is never seen in ``ERROR_COUNT``.
+   * - Malformed meta-block counted at E + 1 or E + 2
+     - Lost: the clear wins, and the count reads 0.
+   * - Malformed meta-block counted at E + 3 or later
+     - Counted from zero, so the next read returns 1.
+   * - ``rst_n`` sampled low at any edge from E to E + 2
+     - The count is 0 after the reset, as after any core reset, and counts again from 0.
+   * - ``s_axil_aresetn`` first sampled low at E, or later while the clear is held
+     - The clear still takes place. A write that completes at the edge that first samples the reset low
+       gets no response, as the Resets section gives for every transfer.
+
+The clear is held for one ``cfg_clk`` cycle, so a meta-block counted in its two ``clk`` cycles is lost.
+The clear shares the counter's reset term, which costs one gate. Counting such a meta-block as 1 would
+need new next-state logic for bit 0 as well, for a case that software avoids by clearing between jobs,
+so the cheaper outcome was chosen.
 
 A read returns the register as it stands just before the ``clk`` edge that completes the read (the edge
 at which ``arvalid`` and ``arready`` are sampled high). The two ``STATUS`` bits follow the encoder as
@@ -259,7 +298,8 @@ the next cycle at the earliest and is held until ``bready``. A read is accepted 
    * - Requests that meet
      - Outcome
    * - Write and read of the same register accepted in the same ``cfg_clk`` cycle
-     - The read returns the value from before the write.
+     - The read returns the value from before the write. For ``ERROR_COUNT`` this is the count before
+       the clear, and a read accepted in any later cycle returns the cleared count.
    * - Write of a configuration register completed at the ``clk`` edge that accepts a meta-block's
        first entry, or at an earlier edge
      - The meta-block uses the new value.
@@ -294,6 +334,7 @@ keeps running and keeps its phase through either reset.
    * - ``s_axil_aresetn``
      - 3 ``cfg_clk`` cycles
      - The AXI4-Lite state and the configuration registers. A meta-block in progress keeps its snapshot.
+       ``ERROR_COUNT`` is not touched, and a clear already started completes.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low in every ``cfg_clk``
        cycle that starts at an edge that samples it low, and in the cycle that starts at the first edge
        that samples it high.

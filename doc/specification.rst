@@ -365,6 +365,13 @@ In the SDC, ``cfg_clk`` is a generated clock on the gate's output with edges 1, 
 AXI4-Lite port delays are given against ``cfg_clk``, and every other port against ``clk``. Paths between
 the two clocks are timed as ordinary synchronous paths of one ``clk`` period.
 
+The configuration registers reach the core as such paths, and from release 1.2 so does the
+``ERROR_COUNT`` clear. A write to 0x18 is decoded into a ``cfg_clk`` register (``u_cfg.error_clear``), so
+the address and strobes, which arrive 950 ps into the ``cfg_clk`` cycle, are never timed to the ``clk``
+edge in its middle. The register holds the clear for one ``cfg_clk`` cycle, and ``error_count`` in
+``u_sequencer`` takes it beside its reset at the next two ``clk`` edges. The interface page gives the
+outcomes, and no exception is needed.
+
 Both resets are synchronous and active low, and the interface page gives their minimum lengths and what
 they clear. ``rst_n`` is registered twice before it reaches the units, and a registered port enable holds
 ``s_axis_tready`` and ``m_axis_tvalid`` low from the first cycle in which the reset is seen.
@@ -577,6 +584,11 @@ the tree's leaves. They stand off the scan chains.
 Spares are named ``spare_<unit>_<set>_<kind>``, such as ``spare_g_lane2_1_nand2`` or
 ``spare_u_emit_4_flop``, and the tie cell ``spare_<unit>_<set>_tie`` with its net ``spare_<unit>_<set>_low``, so a script finds the
 nearest spare of a kind by matching ``spare_*_<kind>`` and sorting by distance.
+
+Release 1.2 uses six spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear: the AND3, the AO32,
+the buffer, the NAND2, the inverter and the flip-flop, whose clock pin moves to a ``cfg_clk`` leaf and
+which joins scan chain 11. The ECO page gives the gates, and the integration notes the spares that are
+left.
 
 Power grid
 ----------
