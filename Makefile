@@ -165,4 +165,5 @@ flow-clean:
 
 include mk/handoff.mk
 include mk/proofs.mk
+include mk/eco.mk
 include mk/ci.mk

@@ -154,7 +154,8 @@ CLOCK_CHECKS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CHECK_DIR)/
 # The chains are traced in the hand-off netlist, and the testbench flushes a pattern through all of them.
 $(CHECK_DIR)/scan/files.f: $(HANDOFF_DIR)/bshe.v scripts/scan_shift.py $(MACRO_MODELS)
 	python3 scripts/scan_shift.py --netlist $< --out $(dir $@) --chains $(SCAN_CHAINS) --longest $(SCAN_LONGEST) \
-		--report $(SCAN_REPORT) --period-ns $(SCAN_PERIOD_NS) --liberty $(SS_LIBS) --models $(MACRO_MODELS)
+		--report $(SCAN_REPORT) --period-ns $(SCAN_PERIOD_NS) --liberty $(SS_LIBS) --models $(MACRO_MODELS) \
+		$(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES))
 
 $(CHECK_DIR)/scan.pass: $(CHECK_DIR)/scan/files.f
 	$(SCAN_SIM) $< > $(CHECK_DIR)/scan.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan.log | tail -n 12; exit 1; }
@@ -248,18 +249,19 @@ check-models: $(MODEL_CHECKS)
 power-sources: $(FLOW_DIR)/floorplan.def
 	@$(VIEW_ENV) DEF=$< $(TIMER) scripts/power_sources.tcl 2>/dev/null | grep '^sources'
 
-# sign-off
-# The whole run takes about 110 minutes and up to 36 GB, so only one runs at a time. The rtl check alone takes
-# over an hour when a compare point is left to random cycles. make -k signoff still runs the own checks and
-# the views where the command fails. SIGNOFF_FLAGS takes --record or --release.
+# sign-off of release 1.1
+# The whole run takes up to four and a half hours and 36 GB, so only one runs at a time. The rtl check alone
+# takes over an hour when a compare point is left to random cycles. make -k signoff-1.1 still runs the own
+# checks and the views where the command fails. SIGNOFF_FLAGS takes --record or --release. make signoff
+# signs off the ECO of release 1.2 (mk/eco.mk), which builds on this database.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-run
-signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
+.PHONY: signoff-1.1 signoff-1.1-run
+signoff-1.1-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
 	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The floorplan and scan targets and the four-state reset check run here as well as in CI. The worst paths come
 # from the last run's reports, also after a failed run, for its run record.
-signoff: signoff-run own-checks handoff floorplan-check xprop worst-paths
+signoff-1.1: signoff-1.1-run own-checks handoff floorplan-check xprop worst-paths
 
 .PHONY: worst-paths
 worst-paths:

@@ -288,6 +288,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="number of chains the design must have")
     parser.add_argument("--longest", type=int, required=True, help="most flops a chain may hold")
     parser.add_argument("--report", help="the stitching's chain report, to compare lengths and ends with")
+    parser.add_argument("--used-spares", help="spare cells that an ECO uses, one a line, name first")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="models of macros")
     parser.add_argument("--period-ns", type=float, default=10.0)
@@ -307,13 +308,24 @@ def main():
         chains = trace_chains(instances, assigns, scan_inputs, scan_outputs)
 
         problems = []
-        # Spare flip-flops stand off the chains, with their inputs tied (specification, Spare cells).
+        # Spare flip-flops stand off the chains, with their inputs tied (specification, Spare cells), except
+        # those that an ECO has put to use, which must be on a chain.
         flops = {name for name, (cell, _) in instances.items() if FLOP.match(cell)}
-        spares = {name for name in flops if name.startswith("spare_")}
+        used = set()
+        if args.used_spares:
+            for line in pathlib.Path(args.used_spares).read_text().splitlines():
+                if line.strip() and not line.startswith("#"):
+                    used.add(plain(line.split()[0]))
+            if not used:
+                raise Broken(f"{args.used_spares} lists no spare")
+        spares = {name for name in flops if name.startswith("spare_")} - used
         chained = [name for order, _ in chains for name, _ in order]
         outside = sorted(flops - spares - set(chained))
         if spares & set(chained):
             problems.append(f"{len(spares & set(chained))} spare flops on a chain")
+        unknown = sorted(name for name in used if name not in instances)
+        if unknown:
+            problems.append(f"{len(unknown)} used spares not in the netlist ({', '.join(unknown[:5])})")
         if outside:
             problems.append(f"{len(outside)} flops in no chain ({', '.join(outside[:5])})")
         for index, (order, _) in enumerate(chains):
