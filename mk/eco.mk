@@ -117,8 +117,9 @@ eco-xprop: $(ECO_SRC)/.patched
 	$(XPROP_SIM) $(ECO_RTL_FILES) tests/xprop/bshe_xprop_tb.sv $(XPROP_RANDOM)
 
 # sign-off of the ECO, which make signoff runs
-# It builds the 1.1 database, applies the ECO and signs off the ECO database with its own configuration, then
-# runs the own checks on it. make -k signoff still runs them where the command fails.
+# It builds the 1.1 database, applies the ECO, runs the own checks on the ECO database and then signs it off
+# with its own configuration, since the command takes hours and the checks minutes. make -k signoff goes on
+# where one of them fails.
 .PHONY: signoff signoff-eco-run signoff-eco-function eco-worst-paths
 signoff-eco-run: $(ECO_FINAL_DEF) eco-synth
 	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) $(ECO_HANDOFF_DIR)/bshe.gds
@@ -128,7 +129,7 @@ eco-worst-paths:
 	@mkdir -p $(ECO_CHECK_DIR)
 	python3 scripts/worst_paths.py --run build/signoff/bshe_eco --out $(ECO_CHECK_DIR)/worst_paths.rst
 
-signoff: signoff-eco-run eco-reports eco-handoff eco-own-checks eco-equivalence eco-xprop eco-worst-paths
+signoff: eco-reports eco-handoff eco-own-checks eco-equivalence eco-xprop signoff-eco-run eco-worst-paths
 
 # lock, design and bench of the patched RTL, for CI
 signoff-eco-function: $(ECO_SRC)/.patched
