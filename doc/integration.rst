@@ -140,12 +140,36 @@ grid, whose M8 and M9 pitch sets the slice's share.
 Scan
 ----
 
-The slice has 32 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, of 502 or 503 flip-flops
+The slice has 32 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, of 502 to 504 flip-flops
 each (at most 600). Each stage inverts the bit that it shifts, since the kit's scan flip-flop has only
-an inverted output, so a chain of odd length returns its pattern inverted. On the final database (run records 017 and 021) chains
-2, 4, 6, 9, 11, 13, 15, 18, 20, 22, 25, 27, 29 and 31 hold 503 flip-flops and return the pattern
-inverted, and the other 18 hold 502. The flow writes each chain's order to its scan report, and the
-scan shift check of ``make signoff`` flushes a pattern through every chain of the hand-off netlist.
+an inverted output, so a chain of odd length returns its pattern inverted. The ECO of release 1.2 puts
+its clear register into chain 11, between ``u_cfg.s_axil_awready`` and ``u_cfg.s_axil_wready``, with a
+spare inverter after it, so that chain grows by one and still returns its pattern inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops, 1.1
+     - Flip-flops, 1.2
+     - ``scan_out``
+   * - 2, 4, 6, 9, 13, 15, 18, 20, 22, 25, 27, 29, 31
+     - 503
+     - 503
+     - pattern inverted
+   * - 11
+     - 503
+     - 504, and one inverter
+     - pattern inverted
+   * - the other 18
+     - 502
+     - 502
+     - pattern as shifted in
+
+The 1.1 figures are those of run records 017 and 021, and the 1.2 figures those of the ECO's chain report
+and the scan shift check on its hand-off netlist (run record 022). The flow writes each chain's order to
+its scan report, the ECO writes its own, and the scan shift check of ``make signoff`` flushes a pattern
+through every chain of the hand-off netlist.
 Shift at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
 every clock gate open, including the one that makes ``cfg_clk``. The shift models ``bshe_shift_SS.lib``
 and ``bshe_shift_FF.lib`` time the chains through the slice.
@@ -163,6 +187,51 @@ driver, so the chip keeps the slice's margin when the data that it drives into t
 earlier than the clock edge at the slice's pins. The margin cost about 11,800 hold buffers against
 release 1.0 (run record 020).
 
+The 1.1 database has 15,265 hold buffers (1,182.1 um2). ``make hold-buffers`` counts them by the class of
+endpoint that they serve, timed at SS and FF in both modes from the hand-off parasitics (run record 022).
+A buffer that serves several classes (1,508 do) counts for the class of its endpoint with the least slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area (um2)
+     - Endpoints
+     - Worst hold (ps)
+   * - scan serial inputs
+     - 12,091
+     - 910.4
+     - 11,683
+     - +13.4, FF func
+   * - input port registers
+     - 222
+     - 19.3
+     - 259
+     - +17.1, FF func
+   * - SRAM inputs
+     - 2,636
+     - 226.5
+     - 942
+     - +16.7, FF func and shift
+   * - other registers
+     - 316
+     - 26.0
+     - 3,402
+     - +19.0, FF func and shift
+
+A later layout could recover much of this. Without their buffers' cell delay the scan inputs would
+still have +15 ps on average at FF, and only 290 of 11,683 would miss hold, so most SI buffers serve the
+flow's 20 ps repair margin at the clock tree stage rather than the sign-off bar. Repairing scan inputs on
+the routed parasitics with the project's 10 ps bar could save most of their 910 um2. Skew is not the
+cause: capture less launch is 2.9 ps on average at FF, so reordering the chains by clock leaf would reach
+only the 917 scan inputs above 10 ps. The SRAM inputs need 2.65 buffers a pin, mostly for the typical
+view's flat 50 ps hold time and because the SRAM clocks arrive 15.3 ps after their launching registers
+on average at FF. Clocking the SRAMs about 15 ps earlier, or a characterized hold time below 50 ps,
+would remove most of them. The input port registers would need only a minimum input delay of about 35 ps
+agreed with the match finder. These figures take off only the buffers' cell delay, not their wire and
+load, so they are estimates, and the SRAM figures rest on the typical-only view.
+
 Spare cells
 -----------
 
@@ -178,6 +247,35 @@ named ``spare_<unit>_<set>_<kind>`` (kinds ``inverter``, ``buffer``, ``nand2``, 
 from the tie net, connect them and its output, and route the changed nets; the specification's Spare
 cells section gives how they are placed. The hand-off netlist carries them, and the Liberty views do not
 see them because nothing of theirs reaches a port.
+
+The ECO of release 1.2 uses six spares of the one set in ``u_cfg`` (``spare_u_cfg_0_gate3``, ``_mux``,
+``_buffer``, ``_nand2``, ``_inverter`` and ``_flop``, whose clock pin now sits on a ``cfg_clk`` leaf).
+The other 35 sets are whole, so 462 spares are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Sets
+     - Left
+   * - each lane (``g_lane0`` to ``g_lane4``)
+     - 3
+     - every kind in each set
+   * - ``u_aux_tree``, ``u_emit``
+     - 5
+     - every kind in each set
+   * - ``u_header``, ``u_reverse``
+     - 3
+     - every kind in each set
+   * - ``u_axis_in``, ``u_forward``, ``u_packer``, ``u_sequencer``
+     - 1
+     - every kind
+   * - ``u_cfg``
+     - 1
+     - NOR2, AND2, OR2, AOI21, OAI22, OA332 and the tie cell
+
+By kind, 35 each are left of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``AND3x1``, ``AO32x1`` and ``SDFHx1``,
+and 36 each of the other six.
 
 Hand-off views
 --------------

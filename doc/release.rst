@@ -1,6 +1,26 @@
 Release
 =======
 
+Release 1.2
+-----------
+
+Release 1.2 lets software clear ``ERROR_COUNT`` with a write to 0x18 (interface page, Registers). It is a
+metal-only ECO on the routed 1.1 database: six spare cells of the set in ``u_cfg`` and 18 nets change,
+and every cell of 1.1 keeps its kind, size and place (ECO page). ``make signoff`` builds the 1.1 database,
+applies the ECO and signs off the ECO database with ``signoff/bshe_eco.toml``.
+
+1.2 is not released yet. The ECO and its checks are in place from commit 6117b6d, and the whole run of
+its configuration with ``--record`` is the next run record. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that becomes 1.2, has not run.
+
+Rebuilding 1.1
+~~~~~~~~~~~~~~
+
+The 1.1 RTL, scripts, constraints and sign-off configuration are unchanged, so the Makefile still builds
+the 1.1 database, and its final DEF is byte for byte that of run record 021. ``make signoff-1.1`` signs it
+off with ``signoff/bshe.toml``, as ``make signoff`` did up to 1.1. Commit 3d95791 (tag ``v1.1``) is the
+release itself.
+
 Release 1.1
 -----------
 

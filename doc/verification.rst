@@ -170,8 +170,56 @@ one literal with lane costs 175, 159, 143, 156 and 142. The original keeps the l
 mutant 14, so with a literal switch cost of 129 the switch memory's write data differ (0x400F against
 0x4000). The task writes that trace.
 
+Release 1.2
+-----------
+
+The ECO of release 1.2 is verified on the patched RTL and bench, which make builds under ``build/eco``
+(ECO page). The patched bench was written from the interface page, and adds six runs, each of which
+fails on the 1.1 RTL and passes on the patched RTL, in the simulator and in Verilator (run record 022).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``clear``
+     - every ``wstrb`` value with random data: a clear after counted errors reads 0, then 1 (and 2), the
+       configuration registers stay, and a clear from 0xFFFF
+   * - ``clear_traffic``
+     - clears and reads at random while the whole malformed case is encoded, each read against bounds on
+       when each meta-block is counted
+   * - ``clear_edges``
+     - a count at every edge from E - 3 to E + 3, a read that completes at E, and a later read
+   * - ``clear_reads``
+     - a count at E + 3, and reads that complete at E, E + 2, E + 4, E + 6 and E + 8
+   * - ``clear_first``
+     - a clear in the first cycle after each reset ends, then 0, 1 and 2
+   * - ``clear_reset``
+     - ``rst_n`` alone first low at E, E + 1 and E + 2, ``s_axil_aresetn`` alone at E and E + 2, each
+       ending with two malformed meta-blocks read back as 1 and then 2
+
+The sign-off allows twelve bench runs, so its list folds the six into the ``malformed`` entry
+(``+test=malformed,clear,clear_traffic,clear_edges,clear_reads,clear_first,clear_reset +seed=6``), one
+simulation in which each test starts from its own reset. The ``modes`` run now expects OKAY and a cleared
+count for its writes to 0x18.
+
+The ECO netlist is proved equal to the patched RTL in two steps, because the hints of the 1.1 synthesis
+describe neither a resynthesis nor a netlist edited by hand: the patched RTL against its own synthesis,
+with that synthesis's stages as hints, and that netlist against the ECO netlist, with registers that keep
+their names paired by name. Both passed in 171 s together, and the second fails with the 1.1 netlist as
+the candidate (run record 022). The sign-off's equiv check compares the ECO netlist with the patched
+RTL's synthesis as well. The four-state reset check passes on the patched RTL, and the scan shift check
+on the ECO netlist, with the ECO's chain report and its list of used spares.
+
 Weaknesses
 ----------
+
+- The clear register has no reset of its own. It is 0 one ``cfg_clk`` cycle after ``write_done``, which
+  the AXI4-Lite reset clears, so the four-state check sees it known only after that cycle.
+- The ``rst_n`` parts of ``clear_first`` and ``clear_reset`` pass on the 1.1 RTL too, since a core reset
+  clears the count anyway. Those runs fail on 1.1 in their ``s_axil_aresetn`` parts.
+- The counting edge of a meta-block that waits for the encoder is not seen at the ports, so
+  ``clear_traffic`` checks it against bounds only.
 
 - The emitter's mutant of the release draw survives. Four survivors of the mutant check with seed 11
   are proved equivalent outside the sign-off, which still counts them, so with seed 11 the check fails
