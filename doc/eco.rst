@@ -96,8 +96,9 @@ index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of 
      - ``eco_clear_scan``, to the next register's SI
 
 The NAND2 gives the reset or the clear, active high, which is what the 16 pins took before. The buffer
-is there only for hold: without it the paths from the AXI4-Lite inputs to the new register kept 10.9 ps
-at FF, against the project's bar of 10 ps, and with it they keep about 20 ps.
+is there only for hold: in the first trial, without it, the paths from the AXI4-Lite inputs to the new
+register kept 10.9 ps at FF by the ECO session's own extraction, against the project's bar of 10 ps. With
+it they keep 36.7 ps from the hand-off parasitics (run record 022).
 
 Spares, clock, reset and scan
 -----------------------------
