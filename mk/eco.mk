@@ -116,6 +116,12 @@ eco-xprop: $(ECO_SRC)/.patched
 	$(XPROP_SIM) $(ECO_RTL_FILES) tests/xprop/bshe_xprop_tb.sv
 	$(XPROP_SIM) $(ECO_RTL_FILES) tests/xprop/bshe_xprop_tb.sv $(XPROP_RANDOM)
 
+# the ECO's area with its changed nets alone, committed for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_DEF) eco/eco_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_FINAL_DEF) NETS=$(ECO_REPORT_DIR)/nets_changed.txt IMAGE=runs/eco.png \
+		$(VIEWER) eco/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO_DIR)/picture.log; exit 1; }
+
 # sign-off of the ECO, which make signoff runs
 # It builds the 1.1 database, applies the ECO, runs the own checks on the ECO database and then signs it off
 # with its own configuration, since the command takes hours and the checks minutes. make -k signoff goes on

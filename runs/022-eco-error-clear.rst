@@ -110,6 +110,9 @@ The 18 nets: ``eco_clear_decode``, ``eco_clear_next``, ``eco_clear_d``, ``eco_cl
 ``net2349`` and the tie net ``spare_u_cfg_0_low``. Their wire went from 335.8 to 483.6 um (+147.8 um),
 of which 128 um on M6 and 15 um on M7.
 
+``runs/eco.png`` (``make eco-picture``) shows the ECO's area, about 14 x 22 um south of the AXI4-Lite
+registers, with the wires of the 18 changed nets alone over the cells.
+
 Other results on the ECO database:
 
 - ``signoff run signoff/bshe_eco.toml --only frozen``: ``PASS frozen 5 of 5 items`` (base layers,
