@@ -76,10 +76,10 @@ equivalence: $(CHECK_DIR)/equivalence.pass
 
 # equivalence of the ECO netlist with the synthesized netlist of the patched RTL
 # The patched RTL is first proved against its own synthesis by the job above, with that synthesis's stages
-# as hints (mk/eco.mk). This second job takes that netlist as the golden. The resynthesis drops one register
-# that the 1.1 netlist keeps and nothing reads (u_aux_tree.next_code_q[1][3]), so registers that keep their
-# names pair by name and the job frees the rest (mode replace), since a one-to-one pairing leaves that one
-# without partner and gives no answer.
+# as hints (mk/eco.mk). This second job takes that netlist as the golden. The resynthesis drops registers
+# that the 1.1 netlist keeps and nothing reads (u_aux_tree.next_code_q[1][3] among them), so registers that
+# keep their names pair by name and the job frees the rest (mode replace), since a one-to-one pairing leaves
+# those without partner and gives no answer.
 ECO_DIR ?= build/eco
 ECO_EQUIV_GOLDEN ?= $(ECO_DIR)/flow/synth/bshe.v
 ECO_EQUIV_NETLIST ?= $(ECO_DIR)/handoff/bshe.v
