@@ -307,3 +307,15 @@ was written from the interface page, before the review.
      - minor
      - The page says it.
      - Bench run ``clear_edges`` (a count at E with a read that completes at E).
+   * - E5
+     - Found by the model check on the first ECO database, not by the review. The decode took
+       ``write_mapped`` from the NOR2 of the address's low bits, whose net then ran 26 um further with
+       one more load, so the latest path from ``s_axil_awaddr[0]`` (to ``u_cfg.cmd_cost[4]``) grew from
+       50.9 to 61.5 ps at SS and the hand-off view's setup arc stood 7.21 ps from it (tolerance 5 ps). A
+       second decode on the NAND2 after it gave 7.34 ps.
+     - moderate
+     - The decode takes the configuration registers' write enable from its ``INVx3``, which holds
+       ``reset_q``, so the clear register takes that reset in the RTL too. The arc then stands 4.42 ps
+       off (1.1: 4.50 ps). The review's cases on the decode (index 6 alone, the hold from the inputs) were
+       worked on the first decode.
+     - The model check of ``make signoff`` on the ECO database; run record 022.

@@ -3,7 +3,7 @@ ECO of release 1.2
 
 Release 1.2 lets software clear ``ERROR_COUNT`` with a write to 0x18, as the interface page gives it
 (Registers). The change is metal-only on the routed 1.1 database (commit 3d95791, run record 021): every
-cell of 1.1 keeps its kind, size and place, fill and hold buffers included, and the change uses six spare
+cell of 1.1 keeps its kind, size and place, fill and hold buffers included, and the change uses five spare
 cells and new wiring on the signal layers. The 1.1 RTL, scripts and constraints are not touched, so
 ``make`` still builds the 1.1 database byte for byte, and the ECO is a script on that database.
 
@@ -32,17 +32,19 @@ Where the files are
 The patched RTL
 ---------------
 
-In ``u_cfg`` a new ``cfg_clk`` register takes the completing write's decode::
+In ``u_cfg`` a new ``cfg_clk`` register takes the completing write's decode, with the reset of the
+configuration registers::
 
-    error_clear <= write_done && write_mapped && write_index == ERROR_COUNT;
+    if (!reset_q) error_clear <= 1'b0;
+    else error_clear <= write_done && write_mapped && write_index == ERROR_COUNT;
 
 In ``u_sequencer`` the counter takes it as a second reset, which wins over a count at the same edge::
 
     if (!rst_n || error_clear) error_count <= 16'd0;
     else if (launch_q && blk_error && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
 
-The register has no reset branch of its own. ``write_done`` is ``s_axil_awready``, which the first edge
-that samples ``s_axil_aresetn`` low clears, so the register is 0 one ``cfg_clk`` cycle later. Both the
+``reset_q`` is ``s_axil_aresetn`` registered, so a write that completes at the edge that first samples
+the reset low still clears the count, as a configuration register write still takes effect there. Both the
 four-state reset check and the equivalence check run on this RTL.
 
 Timing of the clear
@@ -56,9 +58,9 @@ the two clocks (specification, Clocks, resets and modes). The ECO adds no except
 Gates
 -----
 
-The 1.1 netlist already has every term of the decode. ``s_axil_awready`` is the output of an inverter
-on the register's QN, ``write_mapped`` is the AND of two NOR2 outputs (address bits 1:0 zero, and index
-at most 6), and the buffered address bits 3 and 4 are there. With the address aligned and at most 6,
+The 1.1 netlist already has every term of the decode. The configuration registers' write enable,
+``reset_q && write_done && write_mapped``, is the output of an ``INVx3`` behind the OR2 that takes
+``write_mapped`` inverted, and the buffered address bits 3 and 4 are there. With the address aligned and at most 6,
 index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of the counter reaches its
 16 registers through one net of the core reset tree, at one pin of each register's next-state cone
 (13 AO221 and 3 AO21 inputs), and that net feeds 5 other gates as well.
@@ -72,11 +74,7 @@ index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of 
      - Output
    * - decode
      - AND3
-     - ``write_done``, address bit 3, address bit 4
-     - ``eco_clear_decode``
-   * - select
-     - AO32, B inputs left tied low
-     - ``eco_clear_decode``, aligned, index at most 6
+     - the write enable, address bit 3, address bit 4
      - ``eco_clear_next``
    * - delay
      - BUF
@@ -97,8 +95,13 @@ index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of 
 
 The NAND2 gives the reset or the clear, active high, which is what the 16 pins took before. The buffer
 is there only for hold: in the first trial, without it, the paths from the AXI4-Lite inputs to the new
-register kept 10.9 ps at FF by the ECO session's own extraction, against the project's bar of 10 ps. With
-it they keep 36.7 ps from the hand-off parasitics (run record 022).
+register kept 10.9 ps at FF by the ECO session's own extraction, against the project's bar of 10 ps. 
+Every tap on the decode adds load to the latest paths from ``s_axil_awaddr[0]`` to the configuration
+registers, which the model check times on the hand-off Liberty view. Two earlier decodes took the
+address terms where the NOR2 and the NAND2 of ``write_mapped`` drive them, and the view's setup arc of
+that input then stood 7.21 and 7.34 ps from the block's own path, over the check's 5 ps. The write
+enable's ``INVx3`` drives the tap with the least change, and the arc then stands 4.42 ps off, against
+4.50 ps in 1.1 (run record 022).
 
 Spares, clock, reset and scan
 -----------------------------
@@ -106,12 +109,12 @@ Spares, clock, reset and scan
 The script finds each object by query: the nets from the ports and the cells around them, the counter's
 reset pins by tracing the 16 next-state cones back to the reset tree, and each spare as the free spare of
 its kind nearest to the pins that it joins. A spare is free while its inputs sit on its set's tie net
-and its output is open. All six came from the set in ``u_cfg``, about 10 um south of the registers that
+and its output is open. All five came from the set in ``u_cfg``, about 10 um south of the registers that
 they join.
 
 The spare flip-flop stands on a ``clk`` leaf in 1.1. Its clock pin moves to the ``cfg_clk`` leaf of the
 AXI4-Lite registers whose buffer is nearest to it, so it sits in the tree of the registers that it is
-timed with. Its reset is that of ``write_done`` above. Its SE pin joins the scan enable net of the next
+timed with. Its reset comes with the write enable, which holds ``reset_q``. Its SE pin joins the scan enable net of the next
 register of its chain.
 
 The register joins the chain link between two AXI4-Lite registers that costs the least added wire, and
@@ -123,9 +126,9 @@ reads both for the ECO database.
 Nets and layers
 ---------------
 
-The ECO changes 18 nets: 6 new ones, the 5 decode inputs and the reset tree net that gain a load, the
+The ECO changes 15 nets: 5 new ones, the 3 decode inputs and the reset tree net that gain a load, the
 reset net that loses 16, the two clock leaves, the scan link's net, the scan enable net and the tie net
-of the set. These are all that the route touches, and the sign-off goal on ``nets_rerouted`` is 18.
+of the set. These are all that the route touches, and the sign-off goal on ``nets_rerouted`` is 15.
 
 The route keeps every other wire. In the ECO session each net that does not change holds its wires as
 special wires, which the routers take as fixed shapes, and only the changed nets are routed, on
@@ -146,4 +149,4 @@ Sign-off
 synthesized netlist is the patched RTL synthesized, so that the equivalence check compares the ECO
 netlist with the changed RTL. Its ``[frozen]`` table starts from the routed 1.1 DEF and keeps the base
 layers, the placement, the pins, their order and the outline. Its goals hold cells added, removed, resized
-and moved at 0, nets rerouted at 18 at most, and the hold bar of +10 ps of 1.1.
+and moved at 0, nets rerouted at 15 at most, and the hold bar of +10 ps of 1.1.

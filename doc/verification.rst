@@ -93,6 +93,16 @@ its items, because every read and lookup moves down the emitter's pipeline with 
 fixed latency, and the memories do not change during the data phase. That was read in the RTL, not
 proved, so this mutant stays a survivor.
 
+A bounded search then confirmed the timing difference and found no other. The emitter was paired with
+the mutant, with every memory word and lookup answer held constant so that read timing cannot change
+the data, and the pair compared the puts that the packer takes with a length or ``pk_last``. In a
+meta-block of one literal whose first put meets a stalled packer, the copy's literal put is taken one
+cycle later (``abc bmc3``, step 13, found in 15 s). A simulation of both emitters with their packers shows
+the effect at the output: with the stream stalled from the header's last bits until the literal reaches
+the queue, the copy leaves a one-cycle gap in ``m_axis_tvalid`` and sends its last word one cycle later,
+with the same five words. The same search over the packers' output words reached no answer by cycle 17.
+No bench check can see a gap that the interface page allows, so the mutant stays a survivor.
+
 The mutant check with seed 11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -214,8 +224,7 @@ on the ECO netlist, with the ECO's chain report and its list of used spares.
 Weaknesses
 ----------
 
-- The clear register has no reset of its own. It is 0 one ``cfg_clk`` cycle after ``write_done``, which
-  the AXI4-Lite reset clears, so the four-state check sees it known only after that cycle.
+
 - The ``rst_n`` parts of ``clear_first`` and ``clear_reset`` pass on the 1.1 RTL too, since a core reset
   clears the count anyway. Those runs fail on 1.1 in their ``s_axil_aresetn`` parts.
 - The counting edge of a meta-block that waits for the encoder is not seen at the ports, so

@@ -156,34 +156,24 @@ proc new_net {name} {
 }
 
 # address decode on cfg_clk
-# The clear register takes write_done && write_mapped && write_index == ERROR_COUNT. With the address aligned
-# and at most 6 (write_mapped), index bits 2 and 1 (awaddr[4] and awaddr[3]) high leave only index 6.
-set awready_net [pin_net [[[[$block findBTerm s_axil_awready] getNet] getFirstOutput] getInst] A]
+# The clear register takes write_done && write_mapped && write_index == ERROR_COUNT outside the bus reset. The
+# 1.1 netlist has the write enable of the configuration registers, reset_q && write_done && write_mapped, at
+# the inverter behind the OR2 that takes write_mapped inverted. With the address aligned and at most 6
+# (write_mapped), index bits 2 and 1 (awaddr[4] and awaddr[3]) high leave only index 6. The decode takes
+# the enable from that inverter, whose drive is the strongest on the latest paths from s_axil_awaddr[0].
 set address_3 [port_input_net s_axil_awaddr[3]]
 set address_4 [port_input_net s_axil_awaddr[4]]
 set aligned [[output_pin [[only_load [port_input_net s_axil_awaddr[0]] {^NOR2}] getInst]] getNet]
-set mapped_gate [[only_load $aligned {^NAND2}] getInst]
-foreach iterm [$mapped_gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $aligned} {
-        set in_range [$iterm getNet]
-    }
-}
-puts "eco: write_done [$awready_net getName], awaddr\[3\] [$address_3 getName], awaddr\[4\] [$address_4 getName],\
-    aligned [$aligned getName], index at most 6 [$in_range getName]"
+set unmapped [[output_pin [[only_load $aligned {^NAND2}] getInst]] getNet]
+set enable_gate [[only_load $unmapped {^OR2}] getInst]
+set write_enable [[output_pin [[only_load [[output_pin $enable_gate] getNet] {^INV}] getInst]] getNet]
+puts "eco: write enable [$write_enable getName], awaddr\[3\] [$address_3 getName], awaddr\[4\] [$address_4 getName]"
 
-set decode [nearest_spare gate3 [net_points [list $awready_net $address_3 $address_4]]]
-set decode_net [new_net eco_clear_decode]
-move_pin [$decode findITerm A] $awready_net
-move_pin [$decode findITerm B] $address_3
-move_pin [$decode findITerm C] $address_4
-[output_pin $decode] connect $decode_net
-
-# An AO32 with its B inputs left tied serves as the second AND3.
-set select [nearest_spare mux [concat [list [centre $decode]] [net_points [list $aligned $in_range]]]]
+set select [nearest_spare gate3 [net_points [list $write_enable $address_3 $address_4]]]
 set select_net [new_net eco_clear_next]
-move_pin [$select findITerm A1] $decode_net
-move_pin [$select findITerm A2] $aligned
-move_pin [$select findITerm A3] $in_range
+move_pin [$select findITerm A] $write_enable
+move_pin [$select findITerm B] $address_3
+move_pin [$select findITerm C] $address_4
 [output_pin $select] connect $select_net
 
 # clear register

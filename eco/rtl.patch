@@ -36,16 +36,20 @@
  
    output logic [11:0] lit_cost,
    output logic [11:0] cmd_cost,
-@@ -140,6 +141,14 @@
+@@ -140,6 +141,18 @@
      end
    end
  
 +  // ERROR_COUNT clear
 +  // A write to ERROR_COUNT holds the clear for the cfg_clk cycle after the completing edge, so the count is
-+  // cleared at the next two clk edges. The register needs no reset of its own, because the first edge that
-+  // samples s_axil_aresetn low clears write_done.
++  // cleared at the next two clk edges. It takes the reset of the configuration registers, whose write it
++  // follows.
 +  always_ff @(posedge cfg_clk) begin
-+    error_clear <= write_done && write_mapped && write_index == ERROR_COUNT;
++    if (!reset_q) begin
++      error_clear <= 1'b0;
++    end else begin
++      error_clear <= write_done && write_mapped && write_index == ERROR_COUNT;
++    end
 +  end
 +
    // read channel
