@@ -3,7 +3,7 @@ ECO of release 1.2
 
 Release 1.2 lets software clear ``ERROR_COUNT`` with a write to 0x18, as the interface page gives it
 (Registers). The change is metal-only on the routed 1.1 database (commit 3d95791, run record 021): every
-cell of 1.1 keeps its kind, size and place, fill and hold buffers included, and the change uses five spare
+cell of 1.1 keeps its kind, size and place, fill and hold buffers included, and the change uses seven spare
 cells and new wiring on the signal layers. The 1.1 RTL, scripts and constraints are not touched, so
 ``make`` still builds the 1.1 database byte for byte, and the ECO is a script on that database.
 
@@ -76,13 +76,13 @@ index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of 
      - AND3
      - the write enable, address bit 3, address bit 4
      - ``eco_clear_next``
-   * - delay
-     - BUF
+      * - delay
+     - BUF, then AND2 and OR2 with their inputs joined
      - ``eco_clear_next``
-     - ``eco_clear_d``
+     - ``eco_clear_d``, ``eco_clear_d2``, ``eco_clear_d3``
    * - clear register
      - SDFH, on a ``cfg_clk`` leaf
-     - D ``eco_clear_d``, SI and SE on the scan chain
+     - D ``eco_clear_d3``, SI and SE on the scan chain
      - QN ``eco_clear_n``, the clear inverted
    * - counter reset
      - NAND2
@@ -93,9 +93,13 @@ index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of 
      - ``eco_clear_n``
      - ``eco_clear_scan``, to the next register's SI
 
-The NAND2 gives the reset or the clear, active high, which is what the 16 pins took before. The buffer
-is there only for hold: in the first trial, without it, the paths from the AXI4-Lite inputs to the new
-register kept 10.9 ps at FF by the ECO session's own extraction, against the project's bar of 10 ps. 
+The NAND2 gives the reset or the clear, active high, which is what the 16 pins took before. The three
+delay gates are there only for hold. In shift mode the AXI4-Lite inputs are timed against the mean
+arrival of ``clk``, which the ``cfg_clk`` leaf of the clear register follows by about 27 ps, and the hold
+check of D is timed in that mode too: with the buffer alone the sign-off read -0.5 ps there at FF (run
+record 023). In the first trial, without any of them, the paths from the AXI4-Lite inputs to the new
+register kept 10.9 ps at FF in functional mode by the ECO session's own extraction.
+
 Every tap on the decode adds load to the latest paths from ``s_axil_awaddr[0]`` to the configuration
 registers, which the model check times on the hand-off Liberty view. Two earlier decodes took the
 address terms where the NOR2 and the NAND2 of ``write_mapped`` drive them, and the view's setup arc of
@@ -109,7 +113,7 @@ Spares, clock, reset and scan
 The script finds each object by query: the nets from the ports and the cells around them, the counter's
 reset pins by tracing the 16 next-state cones back to the reset tree, and each spare as the free spare of
 its kind nearest to the pins that it joins. A spare is free while its inputs sit on its set's tie net
-and its output is open. All five came from the set in ``u_cfg``, about 10 um south of the registers that
+and its output is open. All seven came from the set in ``u_cfg``, about 10 um south of the registers that
 they join.
 
 The spare flip-flop stands on a ``clk`` leaf in 1.1. Its clock pin moves to the ``cfg_clk`` leaf of the
@@ -126,9 +130,9 @@ reads both for the ECO database.
 Nets and layers
 ---------------
 
-The ECO changes 15 nets: 5 new ones, the 3 decode inputs and the reset tree net that gain a load, the
+The ECO changes 17 nets: 7 new ones, the 3 decode inputs and the reset tree net that gain a load, the
 reset net that loses 16, the two clock leaves, the scan link's net, the scan enable net and the tie net
-of the set. These are all that the route touches, and the sign-off goal on ``nets_rerouted`` is 15.
+of the set. These are all that the route touches, and the sign-off goal on ``nets_rerouted`` is 17.
 
 The route keeps every other wire. In the ECO session each net that does not change holds its wires as
 special wires, which the routers take as fixed shapes, and only the changed nets are routed, on
@@ -149,4 +153,4 @@ Sign-off
 synthesized netlist is the patched RTL synthesized, so that the equivalence check compares the ECO
 netlist with the changed RTL. Its ``[frozen]`` table starts from the routed 1.1 DEF and keeps the base
 layers, the placement, the pins, their order and the outline. Its goals hold cells added, removed, resized
-and moved at 0, nets rerouted at 15 at most, and the hold bar of +10 ps of 1.1.
+and moved at 0, nets rerouted at 17 at most, and the hold bar of +10 ps of 1.1.

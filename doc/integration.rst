@@ -248,9 +248,9 @@ from the tie net, connect them and its output, and route the changed nets; the s
 cells section gives how they are placed. The hand-off netlist carries them, and the Liberty views do not
 see them because nothing of theirs reaches a port.
 
-The ECO of release 1.2 uses five spares of the one set in ``u_cfg`` (``spare_u_cfg_0_gate3``,
-``_buffer``, ``_nand2``, ``_inverter`` and ``_flop``, whose clock pin now sits on a ``cfg_clk`` leaf).
-The other 35 sets are whole, so 463 spares are left.
+The ECO of release 1.2 uses seven spares of the one set in ``u_cfg`` (``spare_u_cfg_0_gate3``,
+``_buffer``, ``_and2``, ``_or2``, ``_nand2``, ``_inverter`` and ``_flop``, whose clock pin now sits on a
+``cfg_clk`` leaf). The other 35 sets are whole, so 461 spares are left.
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +272,10 @@ The other 35 sets are whole, so 463 spares are left.
      - every kind
    * - ``u_cfg``
      - 1
-     - NOR2, AND2, OR2, AOI21, OAI22, AO32, OA332 and the tie cell
+     - NOR2, AOI21, OAI22, AO32, OA332 and the tie cell
 
-By kind, 35 each are left of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``AND3x1`` and ``SDFHx1``, and 36 each
-of the other seven.
+By kind, 35 each are left of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``AND2x2``, ``OR2x2``, ``AND3x1`` and
+``SDFHx1``, and 36 each of the other five.
 
 Hand-off views
 --------------

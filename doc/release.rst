@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 lets software clear ``ERROR_COUNT`` with a write to 0x18 (interface page, Registers). It is a
-metal-only ECO on the routed 1.1 database: five spare cells of the set in ``u_cfg`` and 15 nets change,
+metal-only ECO on the routed 1.1 database: seven spare cells of the set in ``u_cfg`` and 17 nets change,
 and every cell of 1.1 keeps its kind, size and place (ECO page). ``make signoff`` builds the 1.1 database,
 applies the ECO and signs off the ECO database with ``signoff/bshe_eco.toml``.
 

@@ -585,8 +585,8 @@ Spares are named ``spare_<unit>_<set>_<kind>``, such as ``spare_g_lane2_1_nand2`
 ``spare_u_emit_4_flop``, and the tie cell ``spare_<unit>_<set>_tie`` with its net ``spare_<unit>_<set>_low``, so a script finds the
 nearest spare of a kind by matching ``spare_*_<kind>`` and sorting by distance.
 
-Release 1.2 uses five spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear: the AND3, the
-buffer, the NAND2, the inverter and the flip-flop, whose clock pin moves to a ``cfg_clk`` leaf and
+Release 1.2 uses seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear: the AND3, the
+buffer, the AND2, the OR2, the NAND2, the inverter and the flip-flop, whose clock pin moves to a ``cfg_clk`` leaf and
 which joins scan chain 11. The ECO page gives the gates, and the integration notes the spares that are
 left.
 

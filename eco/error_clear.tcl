@@ -180,11 +180,21 @@ move_pin [$select findITerm C] $address_4
 # The spare flop moves from its clk leaf to the cfg_clk leaf of the AXI4-Lite registers nearest to it.
 set flop [nearest_spare flop [list [centre $select]]]
 
-# A spare buffer before D gives the paths from the AXI4-Lite inputs their hold margin at the fast corner.
+# Spare gates before D give the paths from the AXI4-Lite inputs their hold margin at the fast corner: a
+# buffer, then an AND2 and an OR2 with their inputs joined. In shift mode those inputs are timed against
+# the mean arrival of clk, which the cfg_clk leaves follow by about 27 ps, and the hold check of D is
+# timed in that mode too.
 set delay [nearest_spare buffer [list [centre $select] [centre $flop]]]
 set next_net [new_net eco_clear_d]
 move_pin [$delay findITerm A] $select_net
 [output_pin $delay] connect $next_net
+foreach kind {and2 or2} index {2 3} {
+    set delay [nearest_spare $kind [list [centre $flop]]]
+    move_pin [$delay findITerm A] $next_net
+    move_pin [$delay findITerm B] $next_net
+    set next_net [new_net eco_clear_d$index]
+    [output_pin $delay] connect $next_net
+}
 move_pin [$flop findITerm D] $next_net
 set bus_register [find_inst {u_cfg.s_axil_awready$_SDFF_PP0_}]
 set bus_clock_leaves {}

@@ -41,10 +41,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets of the ECO plan: 5 new, 10 that gain or lose pins
+# the nets of the ECO plan: 7 new, 10 that gain or lose pins
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 17
 
 # the hold bar of 1.1
 [[goal]]
