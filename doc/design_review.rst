@@ -319,3 +319,12 @@ was written from the interface page, before the review.
        off (1.1: 4.50 ps). The review's cases on the decode (index 6 alone, the hold from the inputs) were
        worked on the first decode.
      - The model check of ``make signoff`` on the ECO database; run record 022.
+   * - E6
+     - Found by the sign-off's slack check on the third decode, not by the review. In shift mode the
+       AXI4-Lite inputs are timed against the mean arrival of ``clk``, which the clear register's
+       ``cfg_clk`` leaf follows by 27 ps, so the path from ``s_axil_awaddr[3]`` to its D pin kept -0.5 ps
+       of hold at FF. The review's case of that hold (item 6) was worked in functional mode only, and the
+       ECO's own report cannot time it (item E3).
+     - moderate
+     - An AND2 and an OR2 of the same spare set, with their inputs joined, follow the buffer before D.
+     - The sign-off's slack check on the fourth decode: hold +12.9 ps overall (run record 023).

@@ -76,7 +76,7 @@ index bits 2 and 1 (address bits 4 and 3) high leave only index 6. The reset of 
      - AND3
      - the write enable, address bit 3, address bit 4
      - ``eco_clear_next``
-      * - delay
+   * - delay
      - BUF, then AND2 and OR2 with their inputs joined
      - ``eco_clear_next``
      - ``eco_clear_d``, ``eco_clear_d2``, ``eco_clear_d3``

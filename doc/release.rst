@@ -9,8 +9,9 @@ metal-only ECO on the routed 1.1 database: seven spare cells of the set in ``u_c
 and every cell of 1.1 keeps its kind, size and place (ECO page). ``make signoff`` builds the 1.1 database,
 applies the ECO and signs off the ECO database with ``signoff/bshe_eco.toml``.
 
-1.2 is not released yet. The ECO and its checks are in place from commit 6117b6d, and the whole run of
-its configuration with ``--record`` is the next run record. The release run, ``make signoff
+1.2 is not released yet. The ECO in its final form (commit 2970387) passes every own check, and its
+slack, frozen and goals checks (run record 023). The sign-off's other checks passed on the version before
+it, which lacked two delay gates, and the rtl check has not run on 1.2. The release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that becomes 1.2, has not run.
 
 Rebuilding 1.1

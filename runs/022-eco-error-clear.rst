@@ -73,6 +73,11 @@ check times on the functional view at SS against the block's own path, with a to
      - 57.32 / 61.74
      - 4.42
 
+A fourth version keeps the third decode and adds two delay gates before D, an AND2 and an OR2 of the
+same set with their inputs joined, after the sign-off found a hold miss of 0.5 ps in shift mode (run
+record 023): 7 spares, 17 nets, 100.2 um of wire added. The figures below are those of the third
+decode, apart from the D pin (+45.8 ps of hold at FF with the delay gates, +23.7 ps without).
+
 The first decode's whole sign-off run with ``--record`` was stopped after 27 checks had passed (among them
 slack, 36 of 36 items, equiv, frozen and drc), when its own checks showed the model miss. The other
 model arcs and every other own check passed on it. The third decode takes ``reset_q`` with the write

@@ -24,3 +24,5 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 020,2026-12-24,4f7c0eb,5,signoff-partial,44.0,0.0,12.8,0,0,13760.0,97991,region holds the unit's gates and cones between the bands (review F1 F2); --only 11 checks with --record: all pass; figures rewritten
 021,2026-12-25,3d95791,5,signoff,44.0,0.0,12.8,0,0,13760.3,98052,make signoff --release from a clean checkout: SIGNOFF PASS (29 checks; record and lock pass); own checks pass (equivalence no answer in 3976 s in the run; passed in 102 s when run again); release 1.1
 022,2026-12-25,6117b6d,5,eco,38.0,0.0,13.4,0,0,13760.3,98052,metal-only ECO of release 1.2 (ERROR_COUNT clear): 6 spares and 18 nets; frozen check 0 cells changed; own timing report (not sign-off) same as 1.1 at SS and FF in both modes
+023,2026-12-25,cedcb73,5,signoff-partial,44.0,0.0,-0.5,0,0,13760.3,98052,ECO third decode: every check but rtl with --record from a clean checkout; 26 pass; slack and goals fail on a 0.5 ps shift-mode hold miss at the clear register
+023,2026-12-25,2970387,5,signoff-partial,44.0,0.0,12.9,0,0,13760.3,98052,ECO fourth decode (two delay gates): --only slack frozen goals pass (cells 0 changed; 17 nets) and --record renews their figures; rtl and the other checks not run on it
