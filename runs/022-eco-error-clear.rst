@@ -159,7 +159,7 @@ more), ``net2615`` (16 loads fewer), the clock leaves ``clknet_leaf_64_clk`` and
 ``spare_u_cfg_0_low``. Their wire went from 292.7 to 392.8 um (+100.1 um).
 
 ``runs/eco.png`` (``make eco-picture``) shows the ECO's area, about 14 x 22 um south of the AXI4-Lite
-registers, with the wires of the changed nets alone over the cells.
+registers, with the wires of the 17 changed nets alone over the cells (fourth decode).
 
 Other results on the third decode's database:
 
