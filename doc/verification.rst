@@ -216,8 +216,9 @@ count for its writes to 0x18.
 The ECO netlist is proved equal to the patched RTL in two steps, because the hints of the 1.1 synthesis
 describe neither a resynthesis nor a netlist edited by hand: the patched RTL against its own synthesis,
 with that synthesis's stages as hints, and that netlist against the ECO netlist, with registers that keep
-their names paired by name. Both passed in 171 s together, and the second fails with the 1.1 netlist as
-the candidate (run record 022). The sign-off's equiv check compares the ECO netlist with the patched
+their names paired by name. Both passed, in 171 s together on the first decode and in about 4 minutes with the copying of the
+libraries on the final ECO, and the second fails with the 1.1 netlist as the candidate (run records 022
+and 023). The sign-off's equiv check compares the ECO netlist with the patched
 RTL's synthesis as well. The four-state reset check passes on the patched RTL, and the scan shift check
 on the ECO netlist, with the ECO's chain report and its list of used spares.
 
