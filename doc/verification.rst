@@ -167,9 +167,10 @@ mutant's harmlessness rests on, beside the output comparison. The header's nonze
 its histogram, so a tree that is not a single symbol reaches ``T_HEADER`` with two or more of them. The
 emitter carries its length fields unchanged while a switch is pending. The forward walk's lowest sum
 stays below 256. Two tasks, ``cl_lengths`` and ``lowest_walk``, prove the header's and the forward walk's
-facts by induction on the original module alone. ``make mutant-proofs`` runs all fifteen tasks: on four
+facts by induction on the original module alone. ``make mutant-proofs`` then ran fifteen tasks: on four
 threads they ended as expected in 7.4 minutes (the longest, ``info_seen_bit0``, 443 s), and run on their
-own the four new proofs took 14 to 64 seconds. The forward proofs hold ``test_mode`` low, so whether
+own the four new proofs took 14 to 64 seconds. It now runs seventeen, with the proof and check of the
+release 1.2 survivor (Release 1.2, below). The forward proofs hold ``test_mode`` low, so whether
 ``lowest_q[9]`` changes an output in scan mode is not decided. The sign-off's mutant check still counts
 these four as survivors, so with seed 11 the check stays below its bar. The control draw of seed 11 has
 no survivor.

@@ -140,3 +140,8 @@ signoff: eco-reports eco-handoff eco-own-checks eco-equivalence eco-xprop signof
 # lock, design and bench of the patched RTL, for CI
 signoff-eco-function: $(ECO_SRC)/.patched
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
+
+# The mutant check of the ECO's configuration draws its mutants from the patched RTL, so the sequencer's
+# mutant proofs (tests/proofs) read the patched sequencer.
+$(PROOF_DIR)/div_step_reset.sv $(PROOF_DIR)/div_steps_eleven.sv: $(ECO_SRC)/.patched
+mutant-proofs: $(ECO_SRC)/.patched

@@ -10,7 +10,7 @@ PROOF_PAIRS = $(wildcard tests/proofs/*_pair.sv)
 # free thread.
 PROOF_TASKS = tree_kind_lit_types info_seen_bit0 plain_left_five info_seen_bit3 tree_kind_ntrees cl_lengths \
 	lowest_walk cl_written_first decide_any_class pend_less_reset pend_less_bit0 lowest_bit9 lowest_bit7 \
-	empty_put packer_last_any
+	empty_put packer_last_any div_step_reset div_steps_eleven
 
 .PHONY: mutant-proofs
 
