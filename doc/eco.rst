@@ -154,3 +154,7 @@ synthesized netlist is the patched RTL synthesized, so that the equivalence chec
 netlist with the changed RTL. Its ``[frozen]`` table starts from the routed 1.1 DEF and keeps the base
 layers, the placement, the pins, their order and the outline. Its goals hold cells added, removed, resized
 and moved at 0, nets rerouted at 17 at most, and the hold bar of +10 ps of 1.1.
+
+The release run of 1.2 (run record 024, commit aa20e62) ended ``SIGNOFF PASS`` on the ECO database from a
+clean checkout: frozen 5 of 5, goals 8 of 8 (nets rerouted 17, hold +12.853 ps), and every own check
+passed, the equivalence in two steps among them.

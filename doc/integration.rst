@@ -127,7 +127,8 @@ Power
 The slice's supply pins are its M8 and M9 straps of ``VDD`` and ``VSS`` (table above). The chip must
 feed each M9 strap where an M8 strap of the same net crosses it: 198 points on ``VDD`` and 170 on
 ``VSS``, which are the sources that the sign-off's drop analysis takes. From those points the slice's
-own static drop is 1.81% on ``VDD`` and 1.86% on ``VSS`` on the release 1.1 database (run record 021;
+own static drop is 1.81% on ``VDD`` and 1.86% on ``VSS`` on the release 1.2 database (run record 024,
+as on 1.1 in run record 021;
 1.78% and 1.82% on 1.0, run record 017), with the requirements' SRAM
 power of 1.8 mW for each 256x128, 2.0 mW for each 2048x39 and 0.4 mW for the 64x28. These figures are
 estimates, because the SRAMs have typical views only.
@@ -167,7 +168,8 @@ spare inverter after it, so that chain grows by one and still returns its patter
      - pattern as shifted in
 
 The 1.1 figures are those of run records 017 and 021, and the 1.2 figures those of the ECO's chain report
-and the scan shift check on its hand-off netlist (run record 022). The flow writes each chain's order to
+and the scan shift check on its hand-off netlist (run record 022, and again in the release run of run
+record 024). The flow writes each chain's order to
 its scan report, the ECO writes its own, and the scan shift check of ``make signoff`` flushes a pattern
 through every chain of the hand-off netlist.
 Shift at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
@@ -182,7 +184,8 @@ worse than the block alone. The flow repairs hold to 20 ps, and every endpoint h
 modes and at every corner, which the sign-off configuration holds as a goal on ``hold_slack_ns``. On the
 release 1.1 database (run record 021) the worst endpoints at the fast corner are scan inputs between
 neighbouring flip-flops (+12.8 ps in shift mode), the ``scan_in`` port path (+14.2 ps) and the lane
-memories' inputs (+14.3 ps). The input ports are timed with the SDC's minimum input delay of 0 ps and no
+memories' inputs (+14.3 ps). On the release 1.2 database (run record 024) the worst is +12.9 ps in both
+modes, a scan input in ``g_lane[2]``, then ``scan_in[0]`` (+13.1 ps) and the lane memories (+14.3 ps). The input ports are timed with the SDC's minimum input delay of 0 ps and no
 driver, so the chip keeps the slice's margin when the data that it drives into the slice arrives no
 earlier than the clock edge at the slice's pins. The margin cost about 11,800 hold buffers against
 release 1.0 (run record 020).
@@ -371,7 +374,8 @@ applied to the model.
 The tolerance is 5 ps. Nearly every arc agrees within 0.6 ps. The exception is the setup arc of
 ``s_axil_awaddr[0]``, where the router's timer, which writes the models, gives an AO332 cell on the
 path about 4 ps more than OpenSTA, so the model is pessimistic there by 4.5 ps at SS, 3.2 ps at TT and
-2.5 ps at FF on the release 1.1 database (run record 021; 4.4, 3.2 and 2.5 ps on 1.0, run record 019). On
+2.5 ps at FF on the release 1.1 database (run record 021; 4.4, 3.2 and 2.5 ps on 1.0, run record 019),
+and by 4.42, 3.21 and 2.50 ps on the release 1.2 database (run record 024). On
 that database the hold arc of ``m_axis_tready`` at SS is the other exception: the model asks 151.5 ps
 where the block's own path needs 147.5 ps, pessimistic by 4.0 ps; it agrees within 0.5 ps at TT and FF.
 

@@ -9,16 +9,63 @@ metal-only ECO on the routed 1.1 database: seven spare cells of the set in ``u_c
 and every cell of 1.1 keeps its kind, size and place (ECO page). ``make signoff`` builds the 1.1 database,
 applies the ECO and signs off the ECO database with ``signoff/bshe_eco.toml``.
 
-1.2 is not released yet. The ECO in its final form (commit 2970387) passes every own check, and its
-slack, frozen and goals checks (run record 023). The sign-off's other checks passed on the version before
-it, which lacked two delay gates, and the rtl check has not run on 1.2. The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that becomes 1.2, has not run.
+Commit aa20e62 is release 1.2 (tag ``v1.2``). The whole run of record 024, ``make -k signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with an empty ``build/``, rebuilt the 1.1
+database (final DEF byte for byte that of run record 021) and the ECO database (byte for byte that of run
+record 023's fourth decode), ended ``SIGNOFF PASS`` for ``signoff/bshe_eco.toml`` and exited 0 with every
+own check passing on the ECO database. Later commits change the mutant proofs and the documents only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - aa20e62 (tag ``v1.2``)
+   * - Layout and views
+     - the 1.1 database of commit 3d95791 with the ECO of ``eco/error_clear.tcl``: seven spares of
+       ``u_cfg`` and 17 nets, every other cell and wire of 1.1 kept (ECO page); built from a clean
+       checkout of aa20e62 in run record 024, final DEF md5 df4187aeb6e40124ea981f146c9308ac
+   * - RTL
+     - the 1.1 RTL with ``eco/rtl.patch`` (``ERROR_COUNT`` cleared by a write, interface page); the bench
+       with ``eco/bench.patch``
+   * - Sign-off
+     - run record 024, ``signoff run signoff/bshe_eco.toml --release``: ``SIGNOFF PASS``, 29 checks
+       passed, lock, antenna, rebuilt, levels and faults not applicable; frozen 5 of 5, goals 8 of 8
+       (cells added, removed, resized and moved 0, nets rerouted 17, hold +12.853 ps), record 16 of 16
+       (summary lines in ``runs/excerpts/024-signoff-release.txt``). The lock check compared nothing in
+       that clone, which had no locked files beside it, and passed in an ``--only lock`` run from a
+       second clone of the same commit (``runs/excerpts/024-lock.txt``)
+   * - Own checks
+     - all passed in the same run (``runs/excerpts/024-own-checks.txt``); the equivalence steps took about
+       26 s and 108 s
+
+Against 1.1 the ECO moved no worst slack by more than 2.6 ps (setup in shift mode at SS, to
++5,528.6 ps), kept hold at +12.9 ps at FF, added
+100.2 um to its 17 nets' wire and left power (68.58 mW) and static drop (1.81% on ``VDD``, 1.86% on
+``VSS``) as they were (run record 024 gives the table).
+
+Known limitations of 1.2 are those of 1.1 below, with these changes:
+
+- The rtl check now ends 9,967 s into the run (run record 024).
+- The mutant check draws from the patched RTL: 28 of 30 and 18 of 20 in control logic, with one new
+  survivor in the sequencer's divider reset, which the mutant proofs show changes no sequencer output
+  (Verification page).
+
+Rebuilding 1.2
+~~~~~~~~~~~~~~
+
+Check out tag ``v1.2`` (commit aa20e62, or any later commit, whose layout inputs are the same) into a clean
+folder with an empty ``build/`` and run ``make -k signoff SIGNOFF_FLAGS=--release``: it builds the 1.1
+database, applies the ECO and signs off the ECO database, in about four hours. For the lock check to
+compare the locked limits, the checkout must stand where the sign-off command finds them.
 
 Rebuilding 1.1
 ~~~~~~~~~~~~~~
 
 The 1.1 RTL, scripts, constraints and sign-off configuration are unchanged, so the Makefile still builds
-the 1.1 database, and its final DEF is byte for byte that of run record 021. ``make signoff-1.1`` signs it
+the 1.1 database, and its final DEF is byte for byte that of run record 021 (built again in run record
+024). ``make signoff-1.1`` signs it
 off with ``signoff/bshe.toml``, as ``make signoff`` did up to 1.1. Commit 3d95791 (tag ``v1.1``) is the
 release itself.
 

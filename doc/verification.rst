@@ -218,9 +218,20 @@ The ECO netlist is proved equal to the patched RTL in two steps, because the hin
 describe neither a resynthesis nor a netlist edited by hand: the patched RTL against its own synthesis,
 with that synthesis's stages as hints, and that netlist against the ECO netlist, with registers that keep
 their names paired by name. Both passed, in 171 s together on the first decode and in about 4 minutes with the copying of the
-libraries on the final ECO, and the second fails with the 1.1 netlist as the candidate (run records 022
-and 023). The sign-off's equiv check compares the ECO netlist with the patched
-RTL's synthesis as well. The four-state reset check passes on the patched RTL, and the scan shift check
+libraries on the final ECO, in about 26 s and 108 s in the release run of 1.2, and the second fails
+with the 1.1 netlist as the candidate (run records 022 to 024). The sign-off's equiv check compares the ECO netlist with the patched
+RTL's synthesis as well.
+
+The sign-off's mutant check draws from the patched RTL, so its draw differs from 1.1's. In the release
+run of 1.2 it caught 28 of 30 mutants and 18 of 20 in control logic (run record 024). Three survivors
+are those of 1.1 (the emitter's ``queue_count_q[3]`` and the header's ``info_seen_q`` and ``tree_kind_q``
+mutants). The fourth is new to the draw: ``rst_n_core`` stuck at 1 in the reset of the sequencer's
+``div_step_q`` (patched sequencer line 293), which lets a division that a reset interrupts run on for up
+to twelve cycles. Every launch loads the divider again before the seed walk reads it, so no test at the
+ports can see it. ``make mutant-proofs`` pairs the patched sequencer with the mutated copy and proves
+every sequencer output equal in every cycle, with the facts that it rests on asserted and proved beside
+them (task ``div_step_reset``); the bad mutant ``div_steps_eleven`` fails as it must (tests/proofs,
+The divider's reset). The four-state reset check passes on the patched RTL, and the scan shift check
 on the ECO netlist, with the ECO's chain report and its list of used spares.
 
 Weaknesses
@@ -255,7 +266,8 @@ Weaknesses
   synthesis only where a folder of them existed when make started, and synthesis wrote none. Mended
   after release 1.1: synthesis writes its stages, and the job always reads them as hints and fails
   without them. With them the job passed five times out of five on that netlist, in 38 to 42 s (run
-  record 021). No whole ``make signoff`` has run with the change yet.
+  record 021), and the 1.2 release run's two steps passed in about 26 s and 108 s (run record 024). That
+  is one whole ``make signoff`` with the change; it does not show the time repeatable.
 - Nothing checks the block at lane counts other than 5 on RTL, except the model at 4 to 12 lanes and
   the RTL units' own benches, which are not kept in the project.
 - The ``STATUS`` bits are not checked in the reset runs, near meta-blocks of more than 2,048 entries

@@ -26,3 +26,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 022,2026-12-25,6117b6d,5,eco,38.0,0.0,13.4,0,0,13760.3,98052,metal-only ECO of release 1.2 (ERROR_COUNT clear): 6 spares and 18 nets; frozen check 0 cells changed; own timing report (not sign-off) same as 1.1 at SS and FF in both modes
 023,2026-12-25,cedcb73,5,signoff-partial,44.0,0.0,-0.5,0,0,13760.3,98052,ECO third decode: every check but rtl with --record from a clean checkout; 26 pass; slack and goals fail on a 0.5 ps shift-mode hold miss at the clear register
 023,2026-12-25,2970387,5,signoff-partial,44.0,0.0,12.9,0,0,13760.3,98052,ECO fourth decode (two delay gates): --only slack frozen goals pass (cells 0 changed; 17 nets) and --record renews their figures; rtl and the other checks not run on it
+024,2026-12-25,aa20e62,5,signoff-release,44.0,0.0,12.9,0,0,13760.3,98052,release 1.2: make -k signoff --release from a clean checkout; SIGNOFF PASS (29 passed; lock compared in a separate --only lock run that passed); every own check passed; ECO 7 spares 17 nets; 13532 s
