@@ -13,7 +13,10 @@ Commit aa20e62 is release 1.2 (tag ``v1.2``). The whole run of record 024, ``mak
 SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with an empty ``build/``, rebuilt the 1.1
 database (final DEF byte for byte that of run record 021) and the ECO database (byte for byte that of run
 record 023's fourth decode), ended ``SIGNOFF PASS`` for ``signoff/bshe_eco.toml`` and exited 0 with every
-own check passing on the ECO database. Later commits change the mutant proofs and the documents only.
+own check passing on the ECO database. Run record 025 repeated that whole run on the same commit from a
+clone beside the locked limits, so that the lock check compared them inside the run: ``SIGNOFF PASS``,
+30 checks passed, both databases and every sign-off figure as in run 024. Later commits change the
+mutant proofs and the documents only.
 
 .. list-table::
    :header-rows: 1
@@ -35,10 +38,13 @@ own check passing on the ECO database. Later commits change the mutant proofs an
        (cells added, removed, resized and moved 0, nets rerouted 17, hold +12.853 ps), record 16 of 16
        (summary lines in ``runs/excerpts/024-signoff-release.txt``). The lock check compared nothing in
        that clone, which had no locked files beside it, and passed in an ``--only lock`` run from a
-       second clone of the same commit (``runs/excerpts/024-lock.txt``)
+       second clone of the same commit (``runs/excerpts/024-lock.txt``). Run record 025, the same
+       whole run from a clone beside the locked limits: ``SIGNOFF PASS``, 30 checks passed (lock
+       included), antenna, rebuilt, levels and faults not applicable, every figure as in run 024
+       (``runs/excerpts/025-signoff-release.txt``)
    * - Own checks
-     - all passed in the same run (``runs/excerpts/024-own-checks.txt``); the equivalence steps took about
-       26 s and 108 s
+     - all passed in both runs (``runs/excerpts/024-own-checks.txt`` and ``025-own-checks.txt``); the
+       equivalence steps took about 26 s and 108 s in run 024 and 30 s and 130 s in run 025
 
 Against 1.1 the ECO moved no worst slack by more than 2.6 ps (setup in shift mode at SS, to
 +5,528.6 ps), kept hold at +12.9 ps at FF, added
@@ -47,7 +53,7 @@ Against 1.1 the ECO moved no worst slack by more than 2.6 ps (setup in shift mod
 
 Known limitations of 1.2 are those of 1.1 below, with these changes:
 
-- The rtl check now ends 9,967 s into the run (run record 024).
+- The rtl check now ends 9,967 s and 11,472 s into the run (run records 024 and 025).
 - The mutant check draws from the patched RTL: 28 of 30 and 18 of 20 in control logic, with one new
   survivor in the sequencer's divider reset, which the mutant proofs show changes no sequencer output
   (Verification page).
@@ -57,8 +63,9 @@ Rebuilding 1.2
 
 Check out tag ``v1.2`` (commit aa20e62, or any later commit, whose layout inputs are the same) into a clean
 folder with an empty ``build/`` and run ``make -k signoff SIGNOFF_FLAGS=--release``: it builds the 1.1
-database, applies the ECO and signs off the ECO database, in about four hours. For the lock check to
-compare the locked limits, the checkout must stand where the sign-off command finds them.
+database, applies the ECO and signs off the ECO database, in about four hours (3 h 46 min and 4 h 16 min in run records 024 and 025). For the lock check
+to compare the locked limits, the checkout must stand where the sign-off command finds them, as in run
+record 025.
 
 Rebuilding 1.1
 ~~~~~~~~~~~~~~

@@ -266,8 +266,10 @@ Weaknesses
   synthesis only where a folder of them existed when make started, and synthesis wrote none. Mended
   after release 1.1: synthesis writes its stages, and the job always reads them as hints and fails
   without them. With them the job passed five times out of five on that netlist, in 38 to 42 s (run
-  record 021), and the 1.2 release run's two steps passed in about 26 s and 108 s (run record 024). That
-  is one whole ``make signoff`` with the change; it does not show the time repeatable.
+  record 021). The two steps of the ECO's check passed in about 26 s and 108 s in the 1.2 release run
+  (run record 024) and in 30 s and 130 s in its repeat (run record 025), and five more times one
+  after another on the same netlists in 28 to 35 s and 102 to 138 s (run record 025). Seven runs of
+  each step do not bound its time in general; CI keeps its wall-clock limit.
 - Nothing checks the block at lane counts other than 5 on RTL, except the model at 4 to 12 lanes and
   the RTL units' own benches, which are not kept in the project.
 - The ``STATUS`` bits are not checked in the reset runs, near meta-blocks of more than 2,048 entries

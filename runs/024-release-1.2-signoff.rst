@@ -178,7 +178,7 @@ length into the Kraft sum, 22 cells, +44.0 ps, as in 1.1), and hold at FF from
 ``u_sequencer.snap_cmode[0]`` to the serial input of ``g_lane[2].u_lane.u_tree.kraft[10]`` (+12.9 ps, as
 in 1.1), then ``scan_in[0]`` to ``g_lane[3].u_lane.u_tree.kraft[1]`` (+13.1 ps, against +14.2 ps in 1.1)
 and the lane memories' pins (+14.3 ps, as in 1.1). Why the ``scan_in[0]`` path lost 1.1 ps was not
-looked into; it keeps the +10 ps goal.
+looked into in this run; it keeps the +10 ps goal (run record 025 gives the reason).
 
 What this run does not show
 ---------------------------

@@ -27,3 +27,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 023,2026-12-25,cedcb73,5,signoff-partial,44.0,0.0,-0.5,0,0,13760.3,98052,ECO third decode: every check but rtl with --record from a clean checkout; 26 pass; slack and goals fail on a 0.5 ps shift-mode hold miss at the clear register
 023,2026-12-25,2970387,5,signoff-partial,44.0,0.0,12.9,0,0,13760.3,98052,ECO fourth decode (two delay gates): --only slack frozen goals pass (cells 0 changed; 17 nets) and --record renews their figures; rtl and the other checks not run on it
 024,2026-12-25,aa20e62,5,signoff-release,44.0,0.0,12.9,0,0,13760.3,98052,release 1.2: make -k signoff --release from a clean checkout; SIGNOFF PASS (29 passed; lock compared in a separate --only lock run that passed); every own check passed; ECO 7 spares 17 nets; 13532 s
+025,2026-12-25,aa20e62,5,signoff-release,44.0,0.0,12.9,0,0,13760.3,98052,release 1.2 repeated from a clone beside the locked limits: make -k signoff --release; SIGNOFF PASS (30 passed with lock); figures and both DEFs as in 024; every own check passed; equivalence steps 30 s and 130 s plus five repeats; 15330 s
