@@ -165,5 +165,4 @@ flow-clean:
 
 include mk/handoff.mk
 include mk/proofs.mk
-include mk/eco.mk
 include mk/ci.mk

@@ -62,7 +62,7 @@
       "+test=review",
       "+test=short_after_long",
       "+test=switch0",
-      "+test=malformed",
+      "+test=malformed,clear,clear_traffic,clear_edges,clear_reads,clear_first,clear_reset +seed=6",
       "+test=modes",
       "+test=reset_core +seed=3",
       "+test=reset_bus +seed=4",

@@ -251,9 +251,9 @@ the region's rows), and the spares (flip-flops on leaf nets with inputs tied, ti
 ERROR_COUNT clear
 -----------------
 
-Release 1.2 adds the ``ERROR_COUNT`` clear as a metal-only ECO (the ECO page). A reviewer who had no part
+Release 1.2 adds the ``ERROR_COUNT`` clear as a metal-only ECO (the ECO page of commit aa20e62). A reviewer who had no part
 in the change read the requirements, the changed Registers, Access rules and Resets sections of the
-interface page and the ECO page, and worked cases through them on the trial ECO layout, made by a first
+interface page and the ECO page of commit aa20e62, and worked cases through them on the trial ECO layout, made by a first
 version of the ECO script before the stage was finished. Cases worked without a fault: the clear against a
 count at every edge from E - 3 to E + 3 (the gates give the page's outcomes; the 16 next-state cones of
 the counter, 95 gates, evaluated from the library's functions in 9,824 cases for the 1.1 and the ECO
@@ -298,7 +298,7 @@ was written from the interface page, before the review.
        enable held high, so the two new scan links (``s_axil_awready`` to the clear register, and the
        inverter to ``s_axil_wready``) have no shift-mode figure in the ECO's own report.
      - minor
-     - The ECO page says so. The library's SI check is also timed in functional mode, where the links
+     - The ECO page of commit aa20e62 says so. The library's SI check is also timed in functional mode, where the links
        keep 25.2 and 27.0 ps at FF, and the sign-off times shift mode with the clock gate open.
      - The sign-off's timing check in shift mode.
    * - E4

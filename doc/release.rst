@@ -1,15 +1,29 @@
 Release
 =======
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is the design of release 1.2 laid out again on the same outline and pins, with most of the
+hold buffers of 1.1 and 1.2 taken back (specification, Layout flow, Hold plan). In it the ``ERROR_COUNT``
+clear of 1.2 is part of the RTL and the testbench: ``rtl/`` is the 1.1 RTL with the
+1.2 RTL patch applied and ``tb/bshe_tb.sv`` the 1.1 testbench with the 1.2 bench patch applied, byte for
+byte the patched copies that 1.2 synthesized and simulated. The ECO's patches, its script and its sign-off
+configuration left main with the commit that merged them. ``make signoff`` signs off the database that the flow builds
+from the merged RTL with ``signoff/bshe.toml``, and builds only one earlier release, the 1.2 reference
+for the outline and pins (specification, Layout flow).
+
+The repository keeps no tags, so each release is named by its commit.
+
 Release 1.2
 -----------
 
 Release 1.2 lets software clear ``ERROR_COUNT`` with a write to 0x18 (interface page, Registers). It is a
 metal-only ECO on the routed 1.1 database: seven spare cells of the set in ``u_cfg`` and 17 nets change,
-and every cell of 1.1 keeps its kind, size and place (ECO page). ``make signoff`` builds the 1.1 database,
+and every cell of 1.1 keeps its kind, size and place (ECO page of commit aa20e62). At that commit ``make signoff`` builds the 1.1 database,
 applies the ECO and signs off the ECO database with ``signoff/bshe_eco.toml``.
 
-Commit aa20e62 is release 1.2 (tag ``v1.2``). The whole run of record 024, ``make -k signoff
+Commit aa20e62 is release 1.2. The whole run of record 024, ``make -k signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with an empty ``build/``, rebuilt the 1.1
 database (final DEF byte for byte that of run record 021) and the ECO database (byte for byte that of run
 record 023's fourth decode), ended ``SIGNOFF PASS`` for ``signoff/bshe_eco.toml`` and exited 0 with every
@@ -24,10 +38,10 @@ mutant proofs and the documents only.
    * - Item
      - Value
    * - Commit
-     - aa20e62 (tag ``v1.2``)
+     - aa20e62dfed9426d79cea2095b56fb0561828c5e
    * - Layout and views
      - the 1.1 database of commit 3d95791 with the ECO of ``eco/error_clear.tcl``: seven spares of
-       ``u_cfg`` and 17 nets, every other cell and wire of 1.1 kept (ECO page); built from a clean
+       ``u_cfg`` and 17 nets, every other cell and wire of 1.1 kept (ECO page of commit aa20e62); built from a clean
        checkout of aa20e62 in run record 024, final DEF md5 df4187aeb6e40124ea981f146c9308ac
    * - RTL
      - the 1.1 RTL with ``eco/rtl.patch`` (``ERROR_COUNT`` cleared by a write, interface page); the bench
@@ -61,20 +75,18 @@ Known limitations of 1.2 are those of 1.1 below, with these changes:
 Rebuilding 1.2
 ~~~~~~~~~~~~~~
 
-Check out tag ``v1.2`` (commit aa20e62, or any later commit, whose layout inputs are the same) into a clean
-folder with an empty ``build/`` and run ``make -k signoff SIGNOFF_FLAGS=--release``: it builds the 1.1
-database, applies the ECO and signs off the ECO database, in about four hours (3 h 46 min and 4 h 16 min in run records 024 and 025). For the lock check
-to compare the locked limits, the checkout must stand where the sign-off command finds them, as in run
-record 025.
+Check out commit aa20e62 into a clean folder with an empty ``build/`` and run ``make -k signoff
+SIGNOFF_FLAGS=--release``: it builds the 1.1 database, applies the ECO and signs off the ECO database with
+``signoff/bshe_eco.toml``, in about four hours (3 h 46 min and 4 h 16 min in run records 024 and 025).
+``make eco-layout`` alone builds the 1.2 database in about five minutes. For the lock check to compare the
+locked limits, the checkout must stand where the sign-off command finds them, as in run record 025.
 
 Rebuilding 1.1
 ~~~~~~~~~~~~~~
 
-The 1.1 RTL, scripts, constraints and sign-off configuration are unchanged, so the Makefile still builds
-the 1.1 database, and its final DEF is byte for byte that of run record 021 (built again in run record
-024). ``make signoff-1.1`` signs it
-off with ``signoff/bshe.toml``, as ``make signoff`` did up to 1.1. Commit 3d95791 (tag ``v1.1``) is the
-release itself.
+Commit 3d95791 is release 1.1. A clean checkout of it with an empty ``build/`` rebuilds the 1.1 database
+with ``make signoff SIGNOFF_FLAGS=--release``; commit aa20e62 builds the same database (byte for byte, run
+record 024) and signs it off with ``make signoff-1.1``.
 
 Release 1.1
 -----------
@@ -94,7 +106,7 @@ hints; that change leaves the netlist and the final DEF byte for byte as they ar
    * - Item
      - Value
    * - Commit
-     - 3d95791 (tag ``v1.1``)
+     - 3d95791
    * - Layout and views
      - built from a clean checkout of 3d95791 (run record 021); the final DEF is byte for byte the one of
        the layout that run record 020 recorded
@@ -135,7 +147,7 @@ Known limitations of 1.1:
 Rebuilding 1.0
 ~~~~~~~~~~~~~~
 
-Release 1.0 stays buildable from its commit: check out tag ``v1.0`` (commit 1fb14ac) into a clean
+Release 1.0 stays buildable from its commit: check out commit 1fb14ac into a clean
 folder with an empty ``build/`` and run ``make signoff SIGNOFF_FLAGS=--release``. That commit carries
 its own ``runs/signoff.csv``, so the record check compares the figures of run record 019.
 The 1.1 flow is not needed for it: every file that 1.0 builds from is in that commit. It has not been
@@ -156,7 +168,7 @@ Its later commits up to 1.1 changed the layout flow, the checks and the document
    * - Item
      - Value
    * - Commit
-     - 1fb14ac (tag ``v1.0``)
+     - 1fb14ac
    * - Layout and views
      - built from a clean checkout of 1fb14ac (run record 019); the final DEF is byte for byte that of
        run records 017 and 018

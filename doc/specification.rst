@@ -365,7 +365,7 @@ In the SDC, ``cfg_clk`` is a generated clock on the gate's output with edges 1, 
 AXI4-Lite port delays are given against ``cfg_clk``, and every other port against ``clk``. Paths between
 the two clocks are timed as ordinary synchronous paths of one ``clk`` period.
 
-The configuration registers reach the core as such paths, and from release 1.2 so does the
+The configuration registers reach the core as such paths, and so does the
 ``ERROR_COUNT`` clear. A write to 0x18 is decoded into a ``cfg_clk`` register (``u_cfg.error_clear``), so
 the address and strobes, which arrive 950 ps into the ``cfg_clk`` cycle, are never timed to the ``clk``
 edge in its middle. The register holds the clear for one ``cfg_clk`` cycle, and ``error_count`` in
@@ -585,10 +585,9 @@ Spares are named ``spare_<unit>_<set>_<kind>``, such as ``spare_g_lane2_1_nand2`
 ``spare_u_emit_4_flop``, and the tie cell ``spare_<unit>_<set>_tie`` with its net ``spare_<unit>_<set>_low``, so a script finds the
 nearest spare of a kind by matching ``spare_*_<kind>`` and sorting by distance.
 
-Release 1.2 uses seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear: the AND3, the
-buffer, the AND2, the OR2, the NAND2, the inverter and the flip-flop, whose clock pin moves to a ``cfg_clk`` leaf and
-which joins scan chain 11. The ECO page gives the gates, and the integration notes the spares that are
-left.
+Release 1.2 used seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear, as a metal-only ECO
+(commit aa20e62 holds its page and script). From release 1.3 the clear is synthesized with the rest of
+the RTL, so every spare is free again.
 
 Power grid
 ----------

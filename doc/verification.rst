@@ -185,7 +185,7 @@ Release 1.2
 -----------
 
 The ECO of release 1.2 is verified on the patched RTL and bench, which make builds under ``build/eco``
-(ECO page). The patched bench was written from the interface page, and adds six runs, each of which
+(ECO page of commit aa20e62). The patched bench was written from the interface page, and adds six runs, each of which
 fails on the 1.1 RTL and passes on the patched RTL, in the simulator and in Verilator (run record 022).
 
 .. list-table::

@@ -2,8 +2,7 @@
 
 SIGNOFF_CONFIG = signoff/bshe.toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS ?= test-model signoff-function xprop floorplan-check signoff-early route-check equivalence \
-	signoff-eco-function eco-xprop eco-layout eco-equivalence
+CI_STEPS ?= test-model signoff-function xprop floorplan-check signoff-early route-check equivalence
 
 .PHONY: test test-model signoff-function signoff-early xprop ci route-check equivalence
 

@@ -249,19 +249,18 @@ check-models: $(MODEL_CHECKS)
 power-sources: $(FLOW_DIR)/floorplan.def
 	@$(VIEW_ENV) DEF=$< $(TIMER) scripts/power_sources.tcl 2>/dev/null | grep '^sources'
 
-# sign-off of release 1.1
+# sign-off
 # The whole run takes up to four and a half hours and 36 GB, so only one runs at a time. The rtl check alone
-# takes over an hour when a compare point is left to random cycles. make -k signoff-1.1 still runs the own
-# checks and the views where the command fails. SIGNOFF_FLAGS takes --record or --release. make signoff
-# signs off the ECO of release 1.2 (mk/eco.mk), which builds on this database.
+# takes over an hour when a compare point is left to random cycles. make -k signoff still runs the own checks
+# and the views where the command fails. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-1.1 signoff-1.1-run
-signoff-1.1-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
+.PHONY: signoff signoff-run
+signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
 	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The floorplan and scan targets and the four-state reset check run here as well as in CI. The worst paths come
 # from the last run's reports, also after a failed run, for its run record.
-signoff-1.1: signoff-1.1-run own-checks handoff floorplan-check xprop worst-paths
+signoff: signoff-run own-checks handoff floorplan-check xprop worst-paths
 
 .PHONY: worst-paths
 worst-paths:

@@ -87,6 +87,7 @@ module bshe
   logic        fill_nonempty;
   logic [15:0] blocks_written;
   logic [15:0] error_count;
+  logic        error_clear;
 
   // meta-block hand-off
   logic        fill_ce;
@@ -328,6 +329,7 @@ module bshe
     .fill_nonempty  (fill_nonempty),
     .blocks_written (blocks_written),
     .error_count    (error_count),
+    .error_clear    (error_clear),
     .lit_cost       (cfg_lit_cost),
     .cmd_cost       (cfg_cmd_cost),
     .context_map    (cfg_cmap),
@@ -408,7 +410,8 @@ module bshe
     .out_last_accepted (out_last_accepted),
     .busy              (busy),
     .blocks_written    (blocks_written),
-    .error_count       (error_count)
+    .error_count       (error_count),
+    .error_clear       (error_clear)
   );
 
   // entry buffers, the fill buffer written by the input side and the other read by the phase's owner

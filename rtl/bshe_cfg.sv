@@ -28,6 +28,7 @@ module bshe_cfg (
   input  logic        fill_nonempty,
   input  logic [15:0] blocks_written,
   input  logic [15:0] error_count,
+  output logic        error_clear,
 
   output logic [11:0] lit_cost,
   output logic [11:0] cmd_cost,
@@ -137,6 +138,18 @@ module bshe_cfg (
         default: begin
         end
       endcase
+    end
+  end
+
+  // ERROR_COUNT clear
+  // A write to ERROR_COUNT holds the clear for the cfg_clk cycle after the completing edge, so the count is
+  // cleared at the next two clk edges. It takes the reset of the configuration registers, whose write it
+  // follows.
+  always_ff @(posedge cfg_clk) begin
+    if (!reset_q) begin
+      error_clear <= 1'b0;
+    end else begin
+      error_clear <= write_done && write_mapped && write_index == ERROR_COUNT;
     end
   end
 

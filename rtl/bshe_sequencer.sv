@@ -69,7 +69,8 @@ module bshe_sequencer
   input  logic             out_last_accepted,
   output logic             busy,
   output logic [15:0]      blocks_written,
-  output logic [15:0]      error_count
+  output logic [15:0]      error_count,
+  input  logic             error_clear
 );
 
   localparam int SEED_DRAIN = 8;
@@ -270,14 +271,17 @@ module bshe_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocks_written <= 16'd0;
+    end else if (out_last_accepted) begin
+      blocks_written <= blocks_written + 16'd1;
+    end
+  end
+
+  // A clear from the register interface wins over a count at the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || error_clear) begin
       error_count <= 16'd0;
-    end else begin
-      if (out_last_accepted) begin
-        blocks_written <= blocks_written + 16'd1;
-      end
-      if (launch_q && blk_error && error_count != 16'hFFFF) begin
-        error_count <= error_count + 16'd1;
-      end
+    end else if (launch_q && blk_error && error_count != 16'hFFFF) begin
+      error_count <= error_count + 16'd1;
     end
   end
 
