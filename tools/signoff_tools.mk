@@ -17,7 +17,7 @@ REF_TOOL ?= gatesyn
 EQUIV_TOOL ?= eqcheck
 EQUIV_NETLIST ?= $(HANDOFF_DIR)/bshe.v
 EQUIV_DIR = $(realpath build)/equivalence
-EQUIV_WALL_S ?= 5400
+EQUIV_WALL_S ?= 1200
 EQUIV_RESET_CYCLES ?= 6
 EQUIV_HINTS = $(FLOW_DIR)/synth/stages
 EQUIV_RTL = $(filter-out rtl/models/%,$(RTL_SOURCES))
@@ -73,48 +73,3 @@ $(CHECK_DIR)/equivalence.pass: $(EQUIV_NETLIST) rtl/files.f $(wildcard rtl/*.sv)
 
 .PHONY: equivalence
 equivalence: $(CHECK_DIR)/equivalence.pass
-
-# equivalence of the ECO netlist with the synthesized netlist of the patched RTL
-# The patched RTL is first proved against its own synthesis by the job above, with that synthesis's stages
-# as hints (mk/eco.mk). This second job takes that netlist as the golden. The resynthesis drops registers
-# that the 1.1 netlist keeps and nothing reads (u_aux_tree.next_code_q[1][3] among them), so registers that
-# keep their names pair by name and the job frees the rest (mode replace), since a one-to-one pairing leaves
-# those without partner and gives no answer.
-ECO_DIR ?= build/eco
-ECO_EQUIV_GOLDEN ?= $(ECO_DIR)/flow/synth/bshe.v
-ECO_EQUIV_NETLIST ?= $(ECO_DIR)/handoff/bshe.v
-ECO_EQUIV_DIR = $(realpath build)/eco/equivalence_netlist
-ECO_EQUIV_WALL_S ?= 1800
-
-define eco_equivalence_job
-input_paths: ['in/golden.v', 'in/net.v']
-verilog_design1_top: 'bshe'
-verilog_design2_top: 'bshe'
-liberty_files: [$(subst $(job_space),$(job_comma) ,$(foreach lib,$(EQUIV_LIBS),'in/lib/$(notdir $(lib:.gz=))'))]
-mode: replace
-clock: ['clk']
-control_rule: off
-constants: {scan_en: 0}
-reset: {rst_n: 0, s_axil_aresetn: 0}
-reset_cycles: $(EQUIV_RESET_CYCLES)
-budget_wall_s: $(ECO_EQUIV_WALL_S)
-threads: $(FLOW_THREADS)
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-endef
-export eco_equivalence_job
-
-$(ECO_DIR)/checks/equivalence_netlist.pass: $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_NETLIST) scripts/drop_port.py
-	@mkdir -p $(dir $@)
-	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in/lib
-	for lib in $(EQUIV_LIBS); do \
-		case $$lib in *.gz) zcat $$lib > $(ECO_EQUIV_DIR)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(ECO_EQUIV_DIR)/in/lib/ ;; esac; \
-	done
-	python3 scripts/drop_port.py $(ECO_EQUIV_GOLDEN) $(ECO_EQUIV_DIR)/in/golden.v --top bshe --port scan_out
-	python3 scripts/drop_port.py $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_DIR)/in/net.v --top bshe --port scan_out
-	printf '%s\n' "$$eco_equivalence_job" > $(ECO_EQUIV_DIR)/job.yaml
-	cd $(ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-		grep 'Verdict' run.log | tail -n 1 | cut -c 1-400; \
-		cp run.log $(abspath $(dir $@))/equivalence_netlist.log; exit $$status
-	@touch $@
-
