@@ -5,3 +5,16 @@
 proc route_on_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
+
+# Wire estimates from the extraction rules, so that placement and global-route timing foretell the extracted
+# parasitics rather than the platform's per-layer values.
+proc estimate_from_extraction_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+# Hold repair of the endpoints that miss the margin and no others. Without the option the router's repair also
+# pads endpoints that meet the margin narrowly, about 500 on the routed database, which the hold plan's
+# margins already cover.
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
