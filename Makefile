@@ -163,6 +163,7 @@ flow-clean:
 # Tests and CI
 # ---------------------------------------------------------------------------------------------------------
 
+include mk/reference.mk
 include mk/handoff.mk
 include mk/proofs.mk
 include mk/ci.mk

@@ -228,14 +228,21 @@ $(CHECK_DIR)/hold_buffers/%.tsv: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.spef scripts/h
 		|| { grep -v '^\[' $(CHECK_DIR)/hold_buffers/$*.log | tail -n 8; exit 1; }
 	@mv $@.partial $@
 
-$(CHECK_DIR)/hold_buffers.txt: $(HOLD_SESSIONS) scripts/hold_buffers.py
-	python3 scripts/hold_buffers.py --out $@ $(HOLD_SESSIONS)
+# The count of hold buffers is held to a bar of the project's own. The report, with the other standard cells
+# beside them, is written before the count is judged, so it stays when the check fails.
+HOLD_BUFFERS_MOST ?= 4500
+
+$(CHECK_DIR)/hold_buffers.pass: $(HOLD_SESSIONS) $(FINAL_DEF) scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --hold-cells '$(HOLD_CELLS)' \
+		--most $(HOLD_BUFFERS_MOST) --out $(CHECK_DIR)/hold_buffers.txt $(HOLD_SESSIONS)
+	@touch $@
 
 .PHONY: hold-buffers
-hold-buffers: $(CHECK_DIR)/hold_buffers.txt
+hold-buffers: $(CHECK_DIR)/hold_buffers.pass
 
 OWN_CHECKS = $(CHECK_DIR)/slvt.pass $(CLOCK_CHECKS) $(CHECK_DIR)/scan.pass $(CHECK_DIR)/equivalence.pass \
-	$(CHECK_DIR)/abstract.pass $(MODEL_CHECKS) $(CHECK_DIR)/fill_logic.pass
+	$(CHECK_DIR)/abstract.pass $(CHECK_DIR)/abstract_reference.pass $(MODEL_CHECKS) $(CHECK_DIR)/fill_logic.pass \
+	$(CHECK_DIR)/hold_buffers.pass
 
 .PHONY: own-checks check-slvt check-clocks check-scan check-abstract check-models power-sources
 own-checks: $(OWN_CHECKS)
@@ -255,8 +262,9 @@ power-sources: $(FLOW_DIR)/floorplan.def
 # and the views where the command fails. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-run
-signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds
-	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-run: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.gds $(REFERENCE_DEF)
+	signoff run signoff/bshe.toml -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -D reference=$(REFERENCE_DEF) \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The floorplan and scan targets and the four-state reset check run here as well as in CI. The worst paths come
 # from the last run's reports, also after a failed run, for its run record.

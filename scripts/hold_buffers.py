@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import statistics
 import sys
 
@@ -17,6 +18,79 @@ CLASSES = {
 
 class SessionError(Exception):
     pass
+
+
+def read_masters(paths):
+    """LEF class and footprint area of every macro that the cell LEFs define."""
+    masters = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) == 2:
+                    name = words[1]
+                    masters[name] = [None, None]
+                elif name and words[:1] == ["CLASS"] and masters[name][0] is None:
+                    masters[name][0] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[:1] == ["SIZE"]:
+                    masters[name][1] = float(words[1]) * float(words[3])
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    for name, (kind, area) in masters.items():
+        if kind is None or area is None:
+            raise SessionError(f"LEF macro {name} has no CLASS or SIZE")
+    return masters
+
+
+def cell_kind(lef_class):
+    if lef_class == "CORE" or lef_class.startswith("CORE TIE"):
+        return "standard"
+    if lef_class == "CORE SPACER":
+        return "fill"
+    if lef_class == "CORE WELLTAP":
+        return "tap"
+    if lef_class.split()[0] == "BLOCK":
+        return "macro"
+    raise SessionError(f"no rule for cells of LEF class {lef_class}")
+
+
+def read_cells(path, masters, pattern):
+    """Instances of the DEF by kind, with the names and areas of the hold buffers among the standard cells."""
+    count = collections.Counter()
+    area = collections.Counter()
+    hold = {}
+    inside = False
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            words += line.split()
+            if not words or words[-1] != ";":
+                continue
+            statement, words = words, []
+            if statement[0] != "-" or len(statement) < 3:
+                raise SessionError(f"{path}: unparsed component {' '.join(statement)[:120]}")
+            name, master = statement[1].replace("\\", ""), statement[2]
+            if master not in masters:
+                raise SessionError(f"{path}: {name} is a {master}, which no LEF defines")
+            kind = cell_kind(masters[master][0])
+            if not {"PLACED", "FIXED"} & set(statement):
+                raise SessionError(f"{path}: {kind} cell {name} is not placed")
+            if kind == "standard" and fnmatch.fnmatchcase(name, pattern):
+                kind = "hold"
+                hold[name] = master
+            count[kind] += 1
+            area[kind] += masters[master][1]
+    if not inside:
+        raise SessionError(f"{path}: no COMPONENTS section")
+    if words:
+        raise SessionError(f"{path}: COMPONENTS ends inside a statement")
+    return count, area, hold
 
 
 def read_session(path):
@@ -51,6 +125,10 @@ def read_session(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sessions", nargs="+", help="per corner and mode, from hold_buffers.tcl")
+    parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--hold-cells", default="hold*", help="instance name pattern of the hold buffers")
+    parser.add_argument("--most", type=int, help="most hold buffers allowed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -62,7 +140,9 @@ def main():
             if session in sessions:
                 raise SessionError(f"{path}: {session} given twice")
             sessions[session] = (buffers, endpoints)
-    except (OSError, ValueError, SessionError) as error:
+        masters = read_masters(args.lef)
+        kind_count, kind_area, placed_hold = read_cells(args.def_file, masters, args.hold_cells)
+    except (OSError, ValueError, IndexError, SessionError) as error:
         print(f"hold buffers: {error}", file=sys.stderr)
         return 1
     names = list(sessions)
@@ -76,6 +156,10 @@ def main():
                 {key: value[0] for key, value in endpoints.items()}:
             print(f"hold buffers: {name} and {names[0]} differ in their endpoints", file=sys.stderr)
             return 1
+    if placed_hold != {buffer: record[0] for buffer, record in buffers.items()}:
+        print(f"hold buffers: the DEF's {len(placed_hold)} instances named {args.hold_cells} differ from the "
+              f"{len(buffers)} buffers of the sessions", file=sys.stderr)
+        return 1
     served = {endpoint for record in buffers.values() for endpoint in record[2]}
     if served != set(endpoints):
         print("hold buffers: endpoint list does not match the buffers' cones", file=sys.stderr)
@@ -144,6 +228,23 @@ def main():
                  f"{sum(split.values()):>8.1f} {len(endpoints):>9}")
     lines.append("")
 
+    # standard cells beside the hold buffers
+    # Counted are the placed instances of LEF class CORE, ties included, with their LEF footprint. Fill and decaps
+    # (CORE SPACER), taps (CORE WELLTAP) and macros (BLOCK) are left out, so the total is what the sign-off
+    # calls placed_cells and cell_area_um2.
+    standard = kind_count["hold"] + kind_count["standard"]
+    standard_area = kind_area["hold"] + kind_area["standard"]
+    lines.append("placed standard cells, LEF class CORE with ties, LEF footprint area; fill, decaps, taps and macros "
+                 "left out")
+    lines.append(f"{'kind':<26} {'cells':>8} {'area_um2':>9}")
+    lines.append(f"{'hold buffers':<26} {kind_count['hold']:>8} {kind_area['hold']:>9.2f}")
+    lines.append(f"{'other standard cells':<26} {kind_count['standard']:>8} {kind_area['standard']:>9.2f}")
+    lines.append(f"{'total':<26} {standard:>8} {standard_area:>9.2f}")
+    lines.append(f"left out: fill and decaps {kind_count['fill']} ({kind_area['fill']:.2f} um2), taps {kind_count['tap']} "
+                 f"({kind_area['tap']:.2f} um2), macros {kind_count['macro']} ({kind_area['macro']:.2f} um2)")
+    lines.append("")
+    summary = len(lines)
+
     # per session detail
     lines.append("per session and class, on each endpoint's worst hold path: endpoints timed, worst slack, hold "
                  "buffers and their cell delay (mean, max), slack less that delay (mean, least), capture less launch "
@@ -199,10 +300,21 @@ def main():
     for buffer in dangling[:20]:
         lines.append(f"no endpoint: {buffer}")
 
+    # bar
+    passed = True
+    if args.most is not None:
+        passed = len(buffers) <= args.most
+        lines.append("")
+        lines.append(f"HOLD BUFFERS {'PASS' if passed else 'FAIL'}: {len(buffers)} hold buffers "
+                     f"({kind_area['hold']:.2f} um2), at most {args.most}; other standard cells {kind_count['standard']} "
+                     f"({kind_area['standard']:.2f} um2)")
+
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:len(CLASSES) + 8]))
-    return 0
+    print("\n".join(lines[:summary]))
+    if args.most is not None:
+        print(lines[-1])
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ patience = 2
 [vars]
 flow = "build/flow"
 handoff = "build/handoff"
+reference = "build/reference_1.2/src/build/eco/final.def"
 
 [files]
 synth = "$flow/synth/bshe.v"
@@ -18,11 +19,35 @@ gds = "$handoff/bshe.gds"
 [limits]
 size_ratio = 0.75
 
+# A chip built with release 1.2 takes release 1.3 unchanged, so the pin shapes, their order along each edge and
+# the outline stay those of the 1.2 database (make reference builds it from its own commit).
+[frozen]
+start = "$reference"
+keep = ["pins", "pin_order", "outline"]
+
 # The project's own hold bar: flat timing of a chip with these slices has read hold 4 to 6 ps worse than the
 # block alone, so every endpoint keeps 10 ps in both modes and at every corner.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Release 1.3 bars, below release 1.2 (98,052 placed cells and 13,760.3 um2 of cells, fill, taps and macros left
+# out), and no more power than 1.2 drew on the workload at TT (68.584 mW).
+[[goal]]
+figure = "placed_cells"
+max = 88000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13100
+
+[[goal]]
+figure = "power_mw"
+max = 68.584
+
+# leakage at TT on the workload, recorded without a bound (1.2: 1.327 mW)
+[[goal]]
+figure = "leakage_power_mw"
 
 [[mode]]
 name = "func"
