@@ -62,7 +62,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
 	$(DFM_CHECK)
 
 $(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/scan.odb FORCE
-	$(call checksums,$(FLOW_DIR)/scan.def $(FLOW_COMMON) flow/global_place.tcl flow/stitch.tcl flow/figures.tcl \
+	$(call checksums,$(FLOW_DIR)/scan.def $(FLOW_COMMON) flow/global_place.tcl flow/stitch.tcl flow/scan_nets.tcl flow/figures.tcl \
 		scripts/dfm_check.tcl)
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
@@ -90,7 +90,8 @@ $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
 	@cat $(FLOW_DIR)/reports/detail_place_figures.txt
 
 $(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/detail_place.odb FORCE
-	$(call checksums,$(FLOW_DIR)/detail_place.def $(FLOW_COMMON) flow/cts.tcl flow/figures.tcl scripts/dfm_check.tcl)
+	$(call checksums,$(FLOW_DIR)/detail_place.def $(FLOW_COMMON) flow/cts.tcl flow/figures.tcl flow/restitch.tcl \
+		flow/scan_nets.tcl flow/endpoint_classes.tcl flow/hold_cells.tcl scripts/dfm_check.tcl)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	$(FLOW_ENV) START_DB=$(FLOW_DIR)/detail_place.odb $(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
@@ -100,7 +101,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 
 $(FLOW_DIR)/global_route.inputs: $(FLOW_DIR)/cts.odb FORCE
 	$(call checksums,$(FLOW_DIR)/cts.def $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl flow/figures.tcl \
-		scripts/dfm_check.tcl)
+		flow/endpoint_classes.tcl flow/hold_cells.tcl scripts/dfm_check.tcl)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.inputs
 	$(FLOW_ENV) START_DB=$(FLOW_DIR)/cts.odb $(PNR) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 \
@@ -112,19 +113,24 @@ $(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/global_route.odb FORCE
 	$(call checksums,$(FLOW_DIR)/global_route.def $(FLOW_COMMON) flow/detail_route.tcl flow/figures.tcl \
 		scripts/dfm_check.tcl)
 
-# The router's database and DEF are the final ones; the sign-off reads the DEF.
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/detail_route.inputs
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/detail_route.inputs
 	$(FLOW_ENV) START_DB=$(FLOW_DIR)/global_route.odb $(PNR) flow/detail_route.tcl > $(FLOW_DIR)/detail_route.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/detail_route.log; exit 1; }
 	$(DFM_CHECK)
 	@cat $(FLOW_DIR)/reports/detail_route_figures.txt $(FLOW_DIR)/reports/detail_route_route.txt
 
-$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/final.odb FORCE
-	$(call checksums,$(FLOW_DIR)/final.def $(FLOW_COMMON) flow/eco.tcl flow/clock_nets.tcl flow/figures.tcl \
-		scripts/dfm_check.tcl)
+# parasitics of the routed database as the hand-off extracts them, for the routed repair
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb scripts/extract.tcl flow/settings.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_DIR)/route.def SPEF=$@ $(TIMER) scripts/extract.tcl \
+		> $(FLOW_DIR)/route_spef.log 2>&1 || { tail -n 5 $(FLOW_DIR)/route_spef.log; exit 1; }
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
-	$(FLOW_ENV) START_DB=$(FLOW_DIR)/final.odb $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
+# The repair on the routed database writes the final database and DEF; the sign-off reads the DEF.
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.spef FORCE
+	$(call checksums,$(FLOW_DIR)/route.def $(FLOW_COMMON) flow/eco.tcl flow/clock_nets.tcl flow/figures.tcl \
+		flow/endpoint_classes.tcl flow/hold_cells.tcl scripts/extract.tcl scripts/dfm_check.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.inputs
+	$(FLOW_ENV) START_DB=$(FLOW_DIR)/route.odb ROUTE_SPEF=$(FLOW_DIR)/route.spef $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/eco.log; exit 1; }
 	$(DFM_CHECK)
 	@cat $(FLOW_DIR)/reports/eco_figures.txt $(FLOW_DIR)/reports/eco_route.txt
@@ -140,9 +146,9 @@ detail_place: $(FLOW_DIR)/detail_place.odb
 place: detail_place
 cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
-detail_route: $(FLOW_DIR)/final.odb
-route: detail_route
-eco: $(FLOW_DIR)/eco.odb
+detail_route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/final.odb
+route: eco
 
 # floorplan and scan targets on the placed design, for CI
 floorplan-check: $(FLOW_DIR)/detail_place.odb
@@ -165,5 +171,6 @@ flow-clean:
 
 include mk/reference.mk
 include mk/handoff.mk
+include mk/hold.mk
 include mk/proofs.mk
 include mk/ci.mk

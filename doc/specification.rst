@@ -533,20 +533,99 @@ its inputs changes.
    * - detailed placement
      - legalization with the padding of rule (b), repair of slew, fanout and setup
    * - clock tree
-     - trunk on M6 and M7, leaf tree, SRAM clock pins on the register tree, repair of setup and hold
+     - trunk on M6 and M7, leaf tree, SRAM clock pins moved up onto their branch nets, scan chains
+       ordered by clock leaf, repair of setup, hold repair by endpoint class
    * - global route
-     - routing guides, repair with estimated wires
+     - routing guides, repair with estimated wires, hold repair by endpoint class
    * - detailed route
-     - routing, fill, extraction; writes ``final.odb`` and ``final.def``
-   * - ECO
-     - repair of the last misses on the routed database, with incremental routing
+     - routing, fill; writes ``route.odb`` and ``route.def``
+   * - routed repair (ECO)
+     - the last hold and setup misses on the extracted wires of ``route.def``, with incremental
+       routing; writes ``final.odb`` and ``final.def``
 
-The signed-off database is the detailed router's ``final.def``. The sign-off, the GDS merge and the
-hand-off views all read it, and ``make signoff`` builds through the detailed route and no further. The ECO
-stage (``make eco``, ``flow/eco.tcl``) is kept as the scripted stage for late fixes. It reads
-``final.odb`` and writes ``eco.odb`` and ``eco.def``, and it is not in the lineage of the signed-off
-database while the routed database meets every target without it. If a later change needs it, ``make
-signoff`` must build through it and the sign-off must read its DEF.
+The signed-off database is the routed repair's ``final.def``. The sign-off, the GDS merge and the hand-off
+views all read it. Placement and global-route timing estimate the wires from the kit's extraction rules,
+so that they foretell the extracted parasitics rather than the platform's values for each layer. The routed
+repair and the hand-off read parasitics that OpenROAD extracts from the DEF with the platform's via
+resistances on the cut layers, because the router's own extraction leaves the vias out (run record 026).
+
+Hold plan
+~~~~~~~~~
+
+Every endpoint keeps at least 10 ps of hold slack in both modes and at SS, TT and FF, and the slice does
+it with as few cells as the margins allow. Release 1.2 reached the bar with 15,265 hold buffers, most of
+them bought by a flat 20 ps margin at the clock tree stage. The plan treats four classes of endpoint apart,
+because their hold needs differ in kind: scan serial inputs (16,074), SRAM inputs (942), registers whose
+data comes from an input port (259), and the other registers. Clock gate enables and output ports form no
+class and take the least margin of the stage.
+
+Hold is repaired at three stages, each with a margin for each class. A stage's margin is the sign-off bar
+plus the spread of the sign-off's hold slack less that stage's own estimate, measured for the same
+endpoints on the 1.2 database (run record 026), so that 99.5% of the endpoints that the stage leaves at its
+margin meet 10 ps at sign-off. The routed repair, on parasitics extracted as the sign-off extracts them,
+takes the rest, with the least difference seen there as its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock tree (placement)
+     - Global route
+     - Routed repair
+     - Spread that sets it (ps, 0.5% point, least of both modes)
+   * - scan serial inputs
+     - 14
+     - 14
+     - 11
+     - 3.6, 3.6, 0.9 (least)
+   * - registers
+     - 13
+     - 12.5
+     - 10.5
+     - 2.7, 2.5, 0.3 (least)
+   * - input port registers
+     - 17
+     - 17.5
+     - 13.5
+     - 6.8, 7.3, 3.4 (least), all in shift mode
+   * - SRAM inputs
+     - 18
+     - 19
+     - 11
+     - 7.9, 8.7, 0.7 (least)
+
+The repair puts the library's hold cells ``HB1xp67`` to ``HB4xp67`` in front of the endpoint's own pin,
+the smallest whose delay at FF covers the miss (12.5, 18.2, 24.5 and 31.6 ps at 10 ps slew and 0.72 fF),
+so that one cell does the work of up to two and a half ``BUFx2`` (12 to 14 ps) and a scan link's cell
+delays no functional load. A cell is placed only where the endpoint's setup slack at SS keeps 10 ps after
+that cell's slow delay (23 to 74 ps). The platform's don't-use list takes every ``xp`` cell, these among
+them, and the flow keeps it, so the repair engines never choose them and only the class repair places
+them, by name. They have two signal pins,
+so rule (b) gives them no padding, and their pins on M1 are reached like those of a ``BUFx2`` (4 to 7
+sites wide against 5). The router left no violation around them (run record 027). The repair of the
+endpoints of no class uses the flow's ``BUFx2`` and pads no endpoint that meets its margin.
+
+SRAM inputs. The SRAM views ask 50 ps of hold at every corner, and in 1.2 the SRAM clocks arrived 15.3 ps
+after their launching registers at FF on average. The clock tree stage moves each SRAM's clock pin from its
+own leaf buffer up onto the branch net that drives it and removes that buffer, so that the SRAM is clocked
+one buffer earlier than the registers beside it. Run record 027 gives the offset at SS and FF, the worst
+setup of the SRAM write paths at SS and the worst hold of the read paths at FF with it. A branch net that
+drives an SRAM's clock pin still drives leaf buffers, so it counts as above the leaf level and keeps to M6
+and M7 under rule (a), with a via stack down to the pin. The clock script gives the SRAMs' offset from the
+registers' mean arrival on a line of its own. Its insertion delay is the latest sink, always a register,
+and its skew figure counts every sink, SRAMs included, so that figure grows by the offset.
+
+Scan serial inputs. The chains are stitched by location after the first placement. Once the tree is built
+the clock tree stage orders each chain again, ahead of its hold repair: each chain keeps its flops and pins,
+the flops of one leaf buffer follow each other, and the leaf groups follow the first stitch's path up the
+west half of the chain's strip and down the east half. Most links then launch and capture on the same leaf
+net and see no skew, and only a link between two groups can see the skew of two leaves. The stitch skips
+the spare flip-flops, which stand off the chains on their tie nets, and stops on any chain above 600 flops
+as well as on a total that differs from the scan flops outside the spares.
+
+Input port registers. The SDC's minimum input delay of 0 ps stays, and so do the constraints. These
+registers take the largest stage margins because the shift mode's port budget counts from its own mean
+arrival, which the flow, with the test inputs free in one functional SDC, does not see.
 
 Spare cells
 -----------

@@ -12,14 +12,11 @@ proc clock_trunk_nets {} {
         }
     }
     set seen {}
-    set trunk {}
+    set above {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
         if {[dict exists $seen [$net getId]]} continue
-        dict set seen [$net getId] 1
-        if {![dict exists $leaves [$net getId]]} {
-            lappend trunk $net
-        }
+        dict set seen [$net getId] $net
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
@@ -31,7 +28,15 @@ proc clock_trunk_nets {} {
             set pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$input getMTerm] getName]] 0]
             if {!$gate || [get_property $pin is_clock]} {
                 lappend pending [$input getNet]
+                dict set above [[$input getNet] getId] 1
             }
+        }
+    }
+    # A net that feeds a buffer or gate of the tree is above the leaf level, even where it also reaches a sink.
+    set trunk {}
+    dict for {id net} $seen {
+        if {![dict exists $leaves $id] || [dict exists $above $id]} {
+            lappend trunk $net
         }
     }
     return $trunk

@@ -22,12 +22,16 @@ $root setLocation $root_x $root_y
 detailed_placement
 
 # SRAM clock pins
-# The tree builder gives each SRAM a leaf buffer of its own beside the register leaves of one branch, so the
-# SRAMs hang on the register tree at the registers' level. Any other outcome stops the stage.
+# The tree builder gives each SRAM a leaf buffer of its own beside the register leaves of one branch. Each SRAM's
+# clock pin then moves up onto that branch net and its leaf buffer goes, so that the SRAM is clocked one buffer
+# earlier than the registers of its branch. That offset buys the hold time of the SRAM's inputs, whose typical
+# view asks 50 ps at every corner, and costs the same on the setup of its inputs at SS (hold plan). Any other
+# tree shape stops the stage.
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set sram_report [open $report_dir/cts_sram_clocks.txt w]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set leaf [[$inst findITerm clk] getNet]
+foreach inst $srams {
+    set clock_pin [$inst findITerm clk]
+    set leaf [$clock_pin getNet]
     set driver [[$leaf getFirstOutput] getInst]
     set branch [[$driver findITerm A] getNet]
     set register_leaves 0
@@ -44,13 +48,20 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    puts $sram_report [format "%s leaf %s branch %s register_leaves_beside %d" [$inst getName] [$driver getName] \
-        [$branch getName] $register_leaves]
-    if {[llength [$leaf getITerms]] != 2 || [$branch getName] eq "clk"} {
+    if {[llength [$leaf getITerms]] != 2 || [$branch getName] eq "clk" || $register_leaves == 0} {
         error "cts: [$inst getName] is not on a leaf buffer of its own under the register tree"
     }
+    puts $sram_report [format "%s branch %s register_leaves_beside %d leaf_buffer_removed %s" [$inst getName] \
+        [$branch getName] $register_leaves [$driver getName]]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
 }
 close $sram_report
+
+# scan chains by clock leaf
+source [file dirname [info script]]/restitch.tcl
 
 # constraints with the built tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.
@@ -63,7 +74,17 @@ write_figures cts_built
 
 # repair at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+
+# hold by endpoint class, then the endpoints of no class (clock gate enables, output ports) at the least margin
+source [file dirname [info script]]/endpoint_classes.tcl
+source [file dirname [info script]]/hold_cells.tcl
+repair_hold_classes cts $hold_margins_placement $hold_passes {
+    detailed_placement
+    estimate_parasitics -placement
+}
+repair_hold_missed [tcl::mathfunc::min {*}[dict values $hold_margins_placement]]
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check.txt
 estimate_parasitics -placement

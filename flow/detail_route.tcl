@@ -1,4 +1,4 @@
-# Detailed route, fill and the final database
+# Detailed route, fill and the routed database
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
@@ -22,10 +22,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/detail_route_check.txt
 
-# final database
+# routed database
 # Written ahead of extraction, which drops the router's patches.
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
+write_db $flow_dir/route.odb
+write_def $flow_dir/route.def
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $extraction_rules

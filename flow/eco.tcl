@@ -1,4 +1,5 @@
-# Repair on the routed database: the last setup, hold and limit misses, routed again where cells changed
+# Repair on the routed database: the last setup, hold and limit misses on extracted wires, routed again where
+# cells changed. Its database is the final one.
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
@@ -6,7 +7,8 @@ source [file dirname [info script]]/figures.tcl
 source [file dirname [info script]]/clock_nets.tcl
 set block [ord::get_db_block]
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# The routed database's parasitics come from the hand-off extraction, which counts the vias.
+read_spef $::env(ROUTE_SPEF)
 write_figures eco_before
 
 # cells as routed
@@ -20,7 +22,12 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# hold by endpoint class on the extracted wires, then the endpoints of no class at the least margin
+source [file dirname [info script]]/endpoint_classes.tcl
+source [file dirname [info script]]/hold_cells.tcl
+repair_hold_classes eco $hold_margins_extracted 1 {}
+repair_hold_missed [tcl::mathfunc::min {*}[dict values $hold_margins_extracted]]
 
 # Only new and resized cells move, so the routed neighbourhood stays as it is.
 set changed {}
@@ -63,8 +70,8 @@ set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/eco_check.txt
-write_db $flow_dir/eco.odb
-write_def $flow_dir/eco.def
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $extraction_rules

@@ -19,7 +19,21 @@ write_figures global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# hold by endpoint class, then the endpoints of no class (clock gate enables, output ports) at the least margin
+source [file dirname [info script]]/endpoint_classes.tcl
+source [file dirname [info script]]/hold_cells.tcl
+global_route -start_incremental
+repair_hold_classes global_route $hold_margins_global_route $hold_passes {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+repair_hold_missed [tcl::mathfunc::min {*}[dict values $hold_margins_global_route]]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose -report_file_name $report_dir/global_route_check.txt

@@ -46,5 +46,6 @@ read_sdc $::env(SDC)
 # Shift paths are repaired with the functional ones, so the flow leaves the test inputs free.
 unset_case_analysis [get_ports {scan_en test_mode}]
 source $platform_dir/setRC.tcl
+estimate_from_extraction_rules $extraction_rules
 set_dont_use $dont_use_cells
 source [file dirname [info script]]/padding.tcl

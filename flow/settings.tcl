@@ -73,13 +73,31 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_root_clearance 1.5
-set hold_margin 20
+
+# hold repair by endpoint class (specification, Hold plan)
+# The library's hold cells with their delay at FF (the lesser of rise and fall) and at SS (the greater), in ps,
+# at 10 ps input slew and 0.72 fF load, from the kit's LVT Liberty. The don't-use list keeps them from the
+# repair engines, so only the class repair places them.
+set hold_cells {
+    HB1xp67_ASAP7_75t_L {12.5 23.3}
+    HB2xp67_ASAP7_75t_L {18.2 38.0}
+    HB3xp67_ASAP7_75t_L {24.5 54.8}
+    HB4xp67_ASAP7_75t_L {31.6 73.5}
+}
+set hold_setup_guard 10
+set hold_passes 3
+# Each margin is the sign-off bar of 10 ps plus the spread of sign-off less stage estimate on the 1.2 database
+# (run record 026), at the stage that repairs.
+set hold_margins_placement {scan_si 14 register 13 input_port 17 sram 18}
+set hold_margins_global_route {scan_si 14 register 12.5 input_port 17.5 sram 19}
 
 # routing
 # Fill of each threshold flavour, since a filler takes the implant of its neighbours.
 set fill_cells [concat {*}[lmap flavour $threshold_flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 set extraction_rules $platform_dir/rcx_patterns.rules
+# ohms a cut, the platform's set_layer_rc -via values
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # routed repair
 set eco_setup_margin 10
-set eco_hold_margin 10
+set hold_margins_extracted {scan_si 11 register 10.5 input_port 13.5 sram 11}

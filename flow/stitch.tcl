@@ -17,38 +17,7 @@ if {$count > $chains * $max_chain_length} {
     error "stitch: $count flops do not fit $chains chains of $max_chain_length"
 }
 
-proc port_net {term} {
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$term getName]]
-        $term connect $net
-    }
-    return $net
-}
-
-# Removes cells that drove an output port before stitching and now drive nothing.
-proc remove_unloaded {net} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} return
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            return
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set inputs {}
-        foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                lappend inputs [$pin getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            remove_unloaded $input
-        }
-    }
-    odb::dbNet_destroy $net
-}
+source [file dirname [info script]]/scan_nets.tcl
 
 # The flops are cut by x into as many strips as there are chains, with equal counts. Each chain climbs the
 # west half of its strip and comes down the east half, so it starts and ends near its south pins.

@@ -30,8 +30,8 @@ xprop:
 
 # routed database: no router violation and no negative slack, unless signoff/pending lists it
 route-check: $(FLOW_DIR)/final.odb
-	python3 scripts/route_check.py --timing $(FLOW_DIR)/reports/detail_route_figures.txt \
-		--route $(FLOW_DIR)/reports/detail_route_route.txt
+	python3 scripts/route_check.py --timing $(FLOW_DIR)/reports/eco_figures.txt \
+		--route $(FLOW_DIR)/reports/eco_route.txt
 
 # the last netlist of the flow proved equal to the RTL
 equivalence: $(CHECK_DIR)/equivalence.pass

@@ -67,9 +67,9 @@ $(HANDOFF_DIR)/bshe.v: $(FINAL_DEF) scripts/extract.tcl
 	$(VIEW_ENV) NETLIST=$@ $(VIEW_PNR) scripts/extract.tcl > $(HANDOFF_DIR)/netlist.log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_DIR)/netlist.log; exit 1; }
 
-$(HANDOFF_DIR)/bshe.spef: $(FINAL_DEF) scripts/extract.tcl
+$(HANDOFF_DIR)/bshe.spef: $(FINAL_DEF) scripts/extract.tcl flow/settings.tcl
 	@mkdir -p $(dir $@)
-	$(VIEW_ENV) SPEF=$@ $(VIEW_PNR) scripts/extract.tcl > $(HANDOFF_DIR)/spef.log 2>&1 \
+	$(VIEW_ENV) SPEF=$@ $(TIMER) scripts/extract.tcl > $(HANDOFF_DIR)/spef.log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_DIR)/spef.log; exit 1; }
 
 # timing views

@@ -61,6 +61,9 @@ foreach clock [all_clocks] {
     set latest -1e9
     set earliest 1e9
     set total 0.0
+    set register_total 0.0
+    set register_count 0
+    set macro_arrivals {}
     foreach pin $sinks {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
@@ -76,6 +79,12 @@ foreach clock [all_clocks] {
             set earliest_pin [get_full_name $pin]
         }
         set total [expr {$total + ($late + $early) / 2.0}]
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+            lappend macro_arrivals [expr {($late + $early) / 2.0}]
+        } else {
+            set register_total [expr {$register_total + ($late + $early) / 2.0}]
+            incr register_count
+        }
     }
     set line [format "clock %s sinks %d insertion_max_ps %.1f insertion_mean_ps %.1f insertion_min_ps %.1f skew_ps %.1f latest %s earliest %s" \
         $name [llength $sinks] $latest [expr {$total / [llength $sinks]}] $earliest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
@@ -87,6 +96,13 @@ foreach clock [all_clocks] {
         }
     }
     lappend lines $line
+    # The SRAMs are clocked ahead of the registers on purpose (hold plan), so their offset is given apart.
+    if {[llength $macro_arrivals] && $register_count} {
+        set mean [expr {$register_total / $register_count}]
+        set offsets [lsort -real [lmap arrival $macro_arrivals {expr {$arrival - $mean}}]]
+        lappend lines [format "clock %s macros %d offset_from_register_mean_ps %.1f to %.1f" $name \
+            [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+    }
 }
 foreach name [array names limit] {
     if {![llength [get_clocks -quiet $name]]} {

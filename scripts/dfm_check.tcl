@@ -19,8 +19,8 @@ proc lib_property {master property} {
 }
 
 # (a) clock nets above the leaf level
-# A leaf net reaches the clock pin of a register or macro. The clock nets above them are traced back from the
-# leaves through buffers, inverters and clock gates, up to a port or any other cell.
+# A leaf net reaches the clock pin of a register or macro and feeds no buffer, inverter or gate of the tree. The
+# clock nets above them are traced back from the leaves through those cells, up to a port or any other cell.
 set register_clocks {}
 set passes {}
 foreach lib [[ord::get_db] getLibs] {
@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 set clock_nets {}
+set above {}
 set pending [dict values $leaves]
 while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -65,13 +66,14 @@ while {[llength $pending]} {
             set lib_pin [get_lib_pins -quiet */$name/[[$input getMTerm] getName]]
             if {[dict get $passes $name] eq "buffer" || ([llength $lib_pin] && [get_property [lindex $lib_pin 0] is_clock])} {
                 lappend pending [$input getNet]
+                dict set above [[$input getNet] getId] 1
             }
         }
     }
 }
 set non_leaf {}
 dict for {id net} $clock_nets {
-    if {![dict exists $leaves $id]} {
+    if {![dict exists $leaves $id] || [dict exists $above $id]} {
         lappend non_leaf $net
     }
 }

@@ -1,4 +1,4 @@
-# Parasitics and netlist of the final layout, for the hand-off and the project's own checks
+# Parasitics and netlist of a routed layout, for the routed repair, the hand-off and the project's own checks
 # Environment: PLATFORM_DIR, DEF, and SPEF or NETLIST (outputs)
 
 source [file dirname [info script]]/../flow/settings.tcl
@@ -12,9 +12,16 @@ foreach macro $macro_masters {
 read_def $::env(DEF)
 
 # extraction
-# The kit has one set of rules, so one file serves the slow, typical and fast corners alike.
+# The kit has one set of rules, so one file serves the slow, typical and fast corners alike. The technology LEF
+# gives the cut layers no resistance, so they take the platform's via values first. The router's own extraction
+# leaves them out whatever the layers hold (run record 026), so this script runs in OpenROAD.
 if {[info exists ::env(SPEF)]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $via_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $extraction_rules
     write_spef $::env(SPEF)
 }
 
