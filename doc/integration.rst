@@ -141,37 +141,36 @@ grid, whose M8 and M9 pitch sets the slice's share.
 Scan
 ----
 
-The slice has 32 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, of 502 to 504 flip-flops
+The slice has 32 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, of 502 or 503 flip-flops
 each (at most 600). Each stage inverts the bit that it shifts, since the kit's scan flip-flop has only
-an inverted output, so a chain of odd length returns its pattern inverted. The ECO of release 1.2 puts
-its clear register into chain 11, between ``u_cfg.s_axil_awready`` and ``u_cfg.s_axil_wready``, with a
-spare inverter after it, so that chain grows by one and still returns its pattern inverted.
+an inverted output. Whether ``scan_out`` returns the pattern inverted depends on that count and on the
+inverters of the path from the last flop to the pin, which can share a functional inverter, so the table
+gives it for each chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Flip-flops, 1.1
-     - Flip-flops, 1.2
+     - Flip-flops
      - ``scan_out``
-   * - 2, 4, 6, 9, 13, 15, 18, 20, 22, 25, 27, 29, 31
+   * - 3, 25
      - 503
+     - pattern as shifted in
+   * - 6, 9, 12, 15, 19, 22, 28, 31
      - 503
      - pattern inverted
-   * - 11
-     - 503
-     - 504, and one inverter
-     - pattern inverted
-   * - the other 18
+   * - 1, 2, 18, 23, 24, 26, 27
      - 502
+     - pattern inverted
+   * - the other 15
      - 502
      - pattern as shifted in
 
-The 1.1 figures are those of run records 017 and 021, and the 1.2 figures those of the ECO's chain report
-and the scan shift check on its hand-off netlist (run record 022, and again in the release run of run
-record 024). The flow writes each chain's order to
-its scan report, the ECO writes its own, and the scan shift check of ``make signoff`` flushes a pattern
-through every chain of the hand-off netlist.
+The figures are those of the scan shift check on the hand-off netlist of run record 027's layout. The flow
+stitches the chains by location after the first placement, and orders each chain again by clock leaf once
+the tree is built (specification, Hold plan). It writes each chain's length and ends to its scan report,
+and the scan shift check of ``make signoff`` traces every chain in the hand-off netlist and flushes a
+pattern through all of them. Releases up to 1.2 had chains of 502 to 504 flip-flops in another order.
 Shift at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
 every clock gate open, including the one that makes ``cfg_clk``. The shift models ``bshe_shift_SS.lib``
 and ``bshe_shift_FF.lib`` time the chains through the slice.
@@ -180,60 +179,58 @@ Hold margins
 ------------
 
 The slice keeps its own hold margin, because flat timing of a chip with such slices has read hold 4 to 6 ps
-worse than the block alone. The flow repairs hold to 20 ps, and every endpoint has at least +10 ps in both
-modes and at every corner, which the sign-off configuration holds as a goal on ``hold_slack_ns``. On the
-release 1.1 database (run record 021) the worst endpoints at the fast corner are scan inputs between
-neighbouring flip-flops (+12.8 ps in shift mode), the ``scan_in`` port path (+14.2 ps) and the lane
-memories' inputs (+14.3 ps). On the release 1.2 database (run record 024) the worst is +12.9 ps in both
-modes, a scan input in ``g_lane[2]``, then ``scan_in[0]`` (+13.1 ps) and the lane memories (+14.3 ps). The input ports are timed with the SDC's minimum input delay of 0 ps and no
-driver, so the chip keeps the slice's margin when the data that it drives into the slice arrives no
-earlier than the clock edge at the slice's pins. The margin cost about 11,800 hold buffers against
-release 1.0 (run record 020).
+worse than the block alone. Every endpoint has at least +10 ps in both modes and at every corner, which
+the sign-off configuration holds as a goal on ``hold_slack_ns``. On the release 1.3 layout (run record 027)
+the worst is +10.95 ps at FF in both modes (``u_forward.cost_q[0]``), +17.9 ps at TT and +28.9 ps at SS.
+The input ports are timed with the SDC's minimum input delay of 0 ps and no driver, so the chip keeps the
+slice's margin when the data that it drives into the slice arrives no earlier than the clock edge at the
+slice's pins.
 
-The 1.1 database has 15,265 hold buffers (1,182.1 um2). ``make hold-buffers`` counts them by the class of
-endpoint that they serve, timed at SS and FF in both modes from the hand-off parasitics (run record 022).
-A buffer that serves several classes (1,508 do) counts for the class of its endpoint with the least slack.
+Release 1.3 repairs hold by class of endpoint, with a margin for each class measured against the sign-off
+(specification, Hold plan), and with the library's hold cells in front of each endpoint's pin. It holds
+2,160 hold buffers (154.1 um2), against 15,265 (1,182.1 um2) in releases 1.1 and 1.2, and ``make signoff``
+fails above 4,500. ``make hold-buffers`` counts them by the class of endpoint that they serve, timed at SS
+and FF in both modes from the hand-off parasitics. A buffer that serves several classes (56 do) counts
+for the class of its endpoint with the least slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Buffers
+     - Hold buffers, 1.3
      - Area (um2)
-     - Endpoints
-     - Worst hold (ps)
+     - Endpoints served
+     - 1.2 buffers
    * - scan serial inputs
+     - 783
+     - 50.7
+     - 750
      - 12,091
-     - 910.4
-     - 11,683
-     - +13.4, FF func
    * - input port registers
+     - 219
+     - 14.9
+     - 144
      - 222
-     - 19.3
-     - 259
-     - +17.1, FF func
    * - SRAM inputs
+     - 969
+     - 76.9
+     - 845
      - 2,636
-     - 226.5
-     - 942
-     - +16.7, FF func and shift
    * - other registers
+     - 189
+     - 11.6
+     - 323
      - 316
-     - 26.0
-     - 3,402
-     - +19.0, FF func and shift
 
-A later layout could recover much of this. Without their buffers' cell delay the scan inputs would
-still have +15 ps on average at FF, and only 290 of 11,683 would miss hold, so most SI buffers serve the
-flow's 20 ps repair margin at the clock tree stage rather than the sign-off bar. Repairing scan inputs on
-the routed parasitics with the project's 10 ps bar could save most of their 910 um2. Skew is not the
-cause: capture less launch is 2.9 ps on average at FF, so reordering the chains by clock leaf would reach
-only the 917 scan inputs above 10 ps. The SRAM inputs need 2.65 buffers a pin, mostly for the typical
-view's flat 50 ps hold time and because the SRAM clocks arrive 15.3 ps after their launching registers
-on average at FF. Clocking the SRAMs about 15 ps earlier, or a characterized hold time below 50 ps,
-would remove most of them. The input port registers would need only a minimum input delay of about 35 ps
-agreed with the match finder. These figures take off only the buffers' cell delay, not their wire and
-load, so they are estimates, and the SRAM figures rest on the typical-only view.
+The count's own timing releases ``test_mode`` in both modes so that every gated register keeps its hold
+check, and there its worst slacks can differ from the sign-off's by a few picoseconds, so the sign-off's
+figures above are the ones that count.
+
+Each SRAM's clock pin sits on the branch net above the register leaves beside it, one buffer earlier than
+those registers. At SS the SRAM clocks arrive 26.6 ps before to 1.6 ps after the mean register arrival,
+and at FF 19.3 ps before to 5.7 ps after (own clock check, run record 027). The SRAM inputs' hold
+needs fell with it, to 969 hold cells on 942 inputs. The write paths keep +63.4 ps of setup at SS, and
+the read paths at least +197.9 ps of hold at FF.
 
 Spare cells
 -----------
@@ -251,34 +248,9 @@ from the tie net, connect them and its output, and route the changed nets; the s
 cells section gives how they are placed. The hand-off netlist carries them, and the Liberty views do not
 see them because nothing of theirs reaches a port.
 
-The ECO of release 1.2 uses seven spares of the one set in ``u_cfg`` (``spare_u_cfg_0_gate3``,
-``_buffer``, ``_and2``, ``_or2``, ``_nand2``, ``_inverter`` and ``_flop``, whose clock pin now sits on a
-``cfg_clk`` leaf). The other 35 sets are whole, so 461 spares are left.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Sets
-     - Left
-   * - each lane (``g_lane0`` to ``g_lane4``)
-     - 3
-     - every kind in each set
-   * - ``u_aux_tree``, ``u_emit``
-     - 5
-     - every kind in each set
-   * - ``u_header``, ``u_reverse``
-     - 3
-     - every kind in each set
-   * - ``u_axis_in``, ``u_forward``, ``u_packer``, ``u_sequencer``
-     - 1
-     - every kind
-   * - ``u_cfg``
-     - 1
-     - NOR2, AOI21, OAI22, AO32, OA332 and the tie cell
-
-By kind, 35 each are left of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``AND2x2``, ``OR2x2``, ``AND3x1`` and
-``SDFHx1``, and 36 each of the other five.
+Release 1.2 used seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear. From release 1.3
+the clear is synthesized with the rest of the RTL, so all 36 sets are whole again: 468 spares, 36 of each
+kind and 36 tie cells.
 
 Hand-off views
 --------------
