@@ -66,8 +66,9 @@ $(CHECK_DIR)/equivalence.pass: $(EQUIV_NETLIST) rtl/files.f $(wildcard rtl/*.sv)
 	python3 scripts/drop_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top bshe --port scan_out
 	golden=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt && golden=dont_care; \
 		printf '%s\n' "$$equivalence_job" | sed "s/GOLDEN_X/$$golden/" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-		grep 'Verdict' run.log | tail -n 1 | cut -c 1-400; \
+	cd $(EQUIV_DIR) && start=$$(date +%s) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+		echo "equivalence: eqcheck exited $$status after $$(( $$(date +%s) - start )) s of at most $(EQUIV_WALL_S) s" >> run.log; \
+		grep 'Verdict' run.log | tail -n 1 | cut -c 1-400; tail -n 1 run.log; \
 		cp run.log $(abspath $(CHECK_DIR))/equivalence.log; exit $$status
 	@touch $@
 
