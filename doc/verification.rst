@@ -58,7 +58,8 @@ Mutants that survive
 
 The release draw (the check's default seed, run records 019 and 021) leaves three survivors. ``make
 mutant-proofs`` (outside CI, ``tests/proofs``) proves that the two in the header writer change nothing
-that the block puts out. The third changes only when words leave.
+that the block puts out. The third, in the emitter, changes when words leave, and the same target proves
+where it departs from the original and shows a word that leaves later.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ that the block puts out. The third changes only when words leave.
        The packer takes it and changes nothing. The packer pair of the mutant proofs shows this for
        every packer output in every cycle. While the packer is stalled, though, the empty put holds the
        emitter's output register, so later items leave the queue later and a word can leave one or more
-       cycles later. See below.
+       cycles later. The interface page allows that. See below.
 
 We ran the bench on a copy of the RTL with the emitter's mutant applied and logged the cycle of every
 word taken. In ``stalls`` seed 2, word 1,517 is taken 4 cycles later and the other 1,669 words in the
@@ -91,17 +92,24 @@ interface page gives no latency for a word, and the ``STATUS`` bounds are counte
 check that follows from it can see the change. The block's words do not depend on when the emitter reads
 its items, because every read and lookup moves down the emitter's pipeline with its valid bit and a
 fixed latency, and the memories do not change during the data phase. That was read in the RTL, not
-proved, so this mutant stays a survivor.
+proved.
 
-A bounded search then confirmed the timing difference and found no other. The emitter was paired with
-the mutant, with every memory word and lookup answer held constant so that read timing cannot change
-the data, and the pair compared the puts that the packer takes with a length or ``pk_last``. In a
-meta-block of one literal whose first put meets a stalled packer, the copy's literal put is taken one
-cycle later (``abc bmc3``, step 13, found in 15 s). A simulation of both emitters with their packers shows
-the effect at the output: with the stream stalled from the header's last bits until the literal reaches
-the queue, the copy leaves a one-cycle gap in ``m_axis_tvalid`` and sends its last word one cycle later,
-with the same five words. The same search over the packers' output words reached no answer by cycle 17.
-No bench check can see a gap that the interface page allows, so the mutant stays a survivor.
+``make mutant-proofs`` runs three tasks on this mutant (tests/proofs, Empty puts).
+``queue_count_bit3`` proves every emitter output equal in every cycle, except that the copy offers an
+empty put where the original offers none. This holds up to the first cycle in which the packer is not
+ready while the copy offers an empty put and an item waits in the queue. ``queue_count_order`` proves
+that the copy's port and spare registers pass on every put that leaves its queue, once and in order, and
+that any other put they give the packer is empty. The check ``queue_count_stall`` gives each emitter a
+packer of its own and must fail. In its bounded search, header bits stall both packers, and the first put
+of a meta-block of three entries reaches the copy's packer one cycle later. At cycle 17 the copy then
+leaves a one-cycle gap in ``m_axis_tvalid`` where the original sends its next word. Run alone on four
+threads, beside a sign-off run, the three tasks ended as expected in 2.3 minutes (62 s for
+``queue_count_bit3``, 139 s for ``queue_count_order`` and 52 s for ``queue_count_stall``).
+
+So the mutant changes when words leave, and at times when the emitter reads. Its output registers add
+only empty puts and keep the order of the queue's puts. That the queue's puts, and with them the
+packer's words, do not depend on when they leave rests on the reading above and on the bench run. No
+bench check can see a gap that the interface page allows, so the mutant stays a survivor.
 
 The mutant check with seed 11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,9 +177,10 @@ emitter carries its length fields unchanged while a switch is pending. The forwa
 stays below 256. Two tasks, ``cl_lengths`` and ``lowest_walk``, prove the header's and the forward walk's
 facts by induction on the original module alone. ``make mutant-proofs`` then ran fifteen tasks: on four
 threads they ended as expected in 7.4 minutes (the longest, ``info_seen_bit0``, 443 s), and run on their
-own the four new proofs took 14 to 64 seconds. It now runs seventeen, with the proof and check of the
-release 1.2 survivor (Release 1.2, below). The forward proofs hold ``test_mode`` low, so whether
-``lowest_q[9]`` changes an output in scan mode is not decided. The sign-off's mutant check still counts
+own the four new proofs took 14 to 64 seconds. It now runs twenty, with the proof and check of the
+release 1.2 survivor (Release 1.2, below) and the three tasks of the emitter's survivor (above). The
+forward proofs hold ``test_mode`` low, so whether ``lowest_q[9]`` changes an output in scan mode is not
+decided. The sign-off's mutant check still counts
 these four as survivors, so with seed 11 the check stays below its bar. The control draw of seed 11 has
 no survivor.
 
@@ -243,9 +252,11 @@ Weaknesses
 - The counting edge of a meta-block that waits for the encoder is not seen at the ports, so
   ``clear_traffic`` checks it against bounds only.
 
-- The emitter's mutant of the release draw survives. Four survivors of the mutant check with seed 11
-  are proved equivalent outside the sign-off, which still counts them, so with seed 11 the check fails
-  its bar of 85% for all modules.
+- The emitter's mutant of the release draw survives. Its proofs cover the emitter up to the first stall
+  on an empty put, and the copy's output registers. That its words stay the same rests on the bench and
+  the reading of the RTL.
+- Four survivors of the mutant check with seed 11 are proved equivalent outside the sign-off, which
+  still counts them, so with seed 11 the check fails its bar of 85% for all modules.
 - The forward pair's proof holds ``test_mode`` low, so ``lowest_q[9]`` in scan mode is not decided.
 - The new review meta-block covers a code-length code of the one symbol 8, not 9.
 - The mutant proofs hold at ``LANES`` = 5, for the header and the packer alone. Unknown reads of the

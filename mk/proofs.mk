@@ -8,9 +8,9 @@ PROOF_PAIRS = $(wildcard tests/proofs/*_pair.sv)
 
 # Tasks of tests/proofs/mutants.sby, the longest first. A task's time limit also counts its wait for a
 # free thread.
-PROOF_TASKS = tree_kind_lit_types info_seen_bit0 plain_left_five info_seen_bit3 tree_kind_ntrees cl_lengths \
-	lowest_walk cl_written_first decide_any_class pend_less_reset pend_less_bit0 lowest_bit9 lowest_bit7 \
-	empty_put packer_last_any div_step_reset div_steps_eleven
+PROOF_TASKS = tree_kind_lit_types info_seen_bit0 plain_left_five info_seen_bit3 tree_kind_ntrees queue_count_order \
+	queue_count_stall cl_lengths lowest_walk cl_written_first decide_any_class queue_count_bit3 pend_less_reset \
+	pend_less_bit0 lowest_bit9 lowest_bit7 empty_put packer_last_any div_step_reset div_steps_eleven
 
 .PHONY: mutant-proofs
 

@@ -3,7 +3,10 @@ module bshe_emit_pair
   import bshe_pkg::*;
 #(
   parameter int LANES = 5,
-  parameter bit STRENGTHEN = 1'b0
+  parameter bit COMPARE = 1'b1,
+  parameter bit STRENGTHEN = 1'b0,
+  parameter bit BEFORE_STALL = 1'b0,
+  parameter bit IN_ORDER = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -51,6 +54,17 @@ module bshe_emit_pair
 
   outputs_t original;
   outputs_t mutant;
+  outputs_t original_other;
+  outputs_t mutant_other;
+  logic     stall;
+  logic     ready;
+
+  // A copy whose pk_valid ignores the queue count offers an empty put wherever the original offers none.
+  // Once the packer stalls on that put while an item waits, the copy's words leave later. With
+  // BEFORE_STALL the packer is taken as ready in those cycles, so the proof covers every run up to the
+  // first such stall.
+  assign stall = mutant.pk_valid && !original.pk_valid && u_original.queue_count_q != 4'd0;
+  assign ready = pk_ready || (BEFORE_STALL && stall);
 
   // Both copies get the same read data and answers. That is sound because every request is compared
   // below, so a copy that asked for something else would already fail.
@@ -94,7 +108,7 @@ module bshe_emit_pair
     .pk_bits        (original.pk_bits),
     .pk_len         (original.pk_len),
     .pk_last        (original.pk_last),
-    .pk_ready       (pk_ready),
+    .pk_ready       (ready),
     .done           (original.done)
   );
 
@@ -138,13 +152,32 @@ module bshe_emit_pair
     .pk_bits        (mutant.pk_bits),
     .pk_len         (mutant.pk_len),
     .pk_last        (mutant.pk_last),
-    .pk_ready       (pk_ready),
+    .pk_ready       (ready),
     .done           (mutant.done)
   );
 
   // outputs in every cycle
   always_comb begin
-    assert (mutant == original);
+    if (COMPARE && !BEFORE_STALL) begin
+      assert (mutant == original);
+    end
+  end
+
+  // outputs other than pk_valid in every cycle, and the original's put empty while it offers none
+  always_comb begin
+    original_other = original;
+    mutant_other = mutant;
+    original_other.pk_valid = 1'b0;
+    mutant_other.pk_valid = 1'b0;
+    if (COMPARE && BEFORE_STALL) begin
+      assert (mutant_other == original_other);
+      if (original.pk_valid) begin
+        assert (mutant.pk_valid);
+      end
+      else begin
+        assert (original.pk_bits == 64'd0 && original.pk_len == 7'd0 && !original.pk_last);
+      end
+    end
   end
 
   // A length of a category with no switch pending may differ, as may every stage and queue entry derived
@@ -181,6 +214,54 @@ module bshe_emit_pair
       assert (u_mutant.spare_bits_q == u_original.spare_bits_q);
       assert (u_mutant.spare_len_q == u_original.spare_len_q);
       assert (u_mutant.spare_last_q == u_original.spare_last_q);
+    end
+  end
+
+  // The copy's output registers pass on every put that leaves its queue, once and in order, and every
+  // other put that the packer takes from them is empty. The puts on their way are kept in a list.
+  typedef struct packed {
+    logic [63:0] bits;
+    logic [6:0]  len;
+    logic        last;
+  } put_t;
+
+  put_t       waiting_q [3];
+  logic [1:0] waiting_count_q;
+  put_t       leaving;
+  put_t       taken;
+  logic       leaves;
+  logic       takes;
+  logic       at_head;
+  logic [1:0] kept;
+
+  assign leaving = '{u_mutant.put_bits, u_mutant.put_len, u_mutant.put_last};
+  assign leaves = u_mutant.advance && u_mutant.queue_count_q != 4'd0;
+  assign taken = '{mutant.pk_bits, mutant.pk_len, mutant.pk_last};
+  assign takes = mutant.pk_valid && ready;
+  assign at_head = waiting_count_q != 2'd0 && waiting_q[0] == taken;
+  assign kept = waiting_count_q - {1'b0, takes && at_head};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_count_q <= '0;
+    end
+    else begin
+      if (takes && at_head) begin
+        waiting_q[0] <= waiting_q[1];
+        waiting_q[1] <= waiting_q[2];
+      end
+      if (leaves) begin
+        waiting_q[kept] <= leaving;
+      end
+      waiting_count_q <= kept + {1'b0, leaves};
+    end
+  end
+
+  // The port and spare registers hold two puts at most, so a third in the list means that one was lost.
+  always_comb begin
+    if (IN_ORDER) begin
+      if (takes && !at_head) assert (taken == '0);
+      assert (waiting_count_q != 2'd3);
     end
   end
 
