@@ -328,3 +328,104 @@ was written from the interface page, before the review.
      - moderate
      - An AND2 and an OR2 of the same spare set, with their inputs joined, follow the buffer before D.
      - The sign-off's slack check on the fourth decode: hold +12.9 ps overall (run record 023).
+
+Hold plan
+---------
+
+Release 1.3 takes back most of the hold buffers with the specification's hold plan. A reviewer who had no
+part in the plan read the requirements, the Layout flow section with its Hold plan, run record 026 and the
+changed flow scripts as committed in 00269fc, and worked cases through them on the first 1.3 layout (run
+record 027) and its sign-off timing. The review came after that first layout rather than before the flow
+changed. Cases worked without a fault:
+
+- Same-leaf scan links at FF in shift mode with their hold cells taken off keep at least 9.25 ps, and
+  the class repair covers the one below 10 ps (11.56 ps with its cell).
+- SRAM paths with the clocks one buffer earlier meet their bars. The worst SRAM input hold at FF is
+  15.61 ps, the write setup at SS 63.4 ps and the read hold at FF 159.2 ps.
+- TT and SS hold stand at least 5.8 ps and 11.4 ps above FF at every endpoint. The worst are 17.95 ps at
+  TT and 28.94 ps at SS.
+- The routed repair's cells break no rule. There are 0 padding violations among 47,134 padded cells, and
+  no shape on the 747 M6 and 896 M7 reserved tracks.
+- The stricter rule (a) trace agrees between the flow and the check: 101 nets above the leaf level, none
+  off M6 and M7.
+- The chains hold 502 or 503 flops, the spares stay off them, and every class cell survives to the final
+  DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The clock tree stage sized the tree on M5's wire values, and that setting also dropped the
+       estimates from the extraction rules for the rest of the stage. The stage then repaired hold on the
+       platform's values for each layer, for which run record 026 gives a far wider spread than the margins
+       assume. ``u_forward.cost_q[0]/D`` read 5.1 ps there, got one ``HB1xp67`` that should have left
+       17.6 ps, and signed off at 10.95 ps.
+     - high
+     - The stage restores the estimates from the extraction rules right after the tree. The correlation
+       was measured again on the 1.3 layout with each stage's own estimate (run record 029), and every
+       margin takes the larger of the 1.2 and 1.3 spreads.
+     - Run record 029: the stage logs, the correlation tables and the sign-off's slack check.
+   * - H2
+     - Scan links between two leaves carry skew of up to 40 ps and a stage error of up to -9.8 ps, against
+       -0.9 ps within a leaf, yet shared one margin. The chains' first scan inputs come from ``scan_in``
+       ports and sat in the scan class: all 32 are below 0 ps at FF in shift mode without their cells.
+     - moderate
+     - Scan links within a leaf and across leaves are classes of their own, with their own margins, and the
+       first scan inputs count as input port registers. The leaf groups are not ordered by clock arrival,
+       because that would lengthen the chains' wires across their strips. The split class margin takes
+       that skew instead.
+     - Run record 029, correlation by the new classes and the sign-off's slack check.
+   * - H3
+     - Hold cells were chosen, and the setup guard applied, with their delays into 0.72 fF. An SRAM input
+       takes 5 fF, where the same cells are two to three times slower at FF and up to 144 ps at SS, so
+       SRAM inputs were padded beyond their need and the guard did not measure what it should. The worst
+       SRAM write path (63.4 ps of setup) carries an ``HB4xp67`` of 136 ps.
+     - moderate
+     - The SRAM class chooses its cells and applies the guard with their delays into 5.76 fF.
+     - Run record 029: the SRAM inputs' cells and the write paths' setup at SS.
+   * - H4
+     - The AXI4-Lite input registers read 22.75 ps less hold at FF in shift mode than in functional mode.
+       The port budget's reference in functional mode is a ``cfg_clk`` register, for which OpenSTA credits
+       reconvergence pessimism. In shift mode it is a ``clk`` register, with no such credit. The router
+       credits none in either mode, so the flow's one functional view sees about the shift figure by
+       chance, and OpenROAD would not.
+     - moderate
+     - The specification gives this cause. The input port margins come from the shift mode's spread, so
+       the flow covers it as it stands. A flow on another router would have to time shift mode in its
+       hold repair. That is not done.
+     - The correlation's shift rows (run records 026 and 029) and the sign-off's slack check in shift
+       mode.
+   * - H5
+     - The router's setup repair also mends the hold misses that it meets, with ``BUFx2`` and ``BUFx4``:
+       177 of them in run record 027, 84 at SRAM inputs.
+     - minor
+     - No option of the repair turns this off. ``-hold_margin -1000`` and ``-skip_last_gasp`` were tried
+       on the detailed placement stage, and 14 buffers went in either way. With H1 mended the clock tree
+       stage inserts 6 instead of 160. These buffers count among the hold buffers.
+     - The own hold-buffer count (run record 029).
+   * - H6
+     - The repair of endpoints of no class uses the stage's least margin, and the routed repair runs a
+       single class pass. An input port register left at -25 ps would get one ``HB4xp67`` and then
+       ``BUFx2`` cells up to 10.5 ps, and sign off near 7 ps in shift mode.
+     - minor
+     - Not reached: the routed repair found 3 endpoints under their margins in runs 027 and 029. A second
+       routed pass needs the parasitics extracted again and is not built.
+     - The sign-off's goal of +10 ps hold, which fails on any such endpoint.
+   * - H7
+     - Run record 027, which the Hold plan cites, did not exist when the review began.
+     - minor
+     - It was written. The SRAM clock offsets against each SRAM's own launching registers are not in it,
+       only those against the mean of all registers.
+     - Run record 027.
+   * - H8
+     - The detailed route and routed repair stages report figures from the router's own extraction, which
+       leaves the vias out. Run 027 reported 11.6 ps of hold at FF where the sign-off found 10.95 ps.
+     - minor
+     - The records say that the stage figures are the router's, and give the sign-off's beside them.
+     - Run records 027 and 029.

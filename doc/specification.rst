@@ -554,16 +554,19 @@ Hold plan
 
 Every endpoint keeps at least 10 ps of hold slack in both modes and at SS, TT and FF, and the slice does
 it with as few cells as the margins allow. Release 1.2 reached the bar with 15,265 hold buffers, most of
-them bought by a flat 20 ps margin at the clock tree stage. The plan treats four classes of endpoint apart,
-because their hold needs differ in kind: scan serial inputs (16,074), SRAM inputs (942), registers whose
-data comes from an input port (259), and the other registers. Clock gate enables and output ports form no
-class and take the least margin of the stage.
+them bought by a flat 20 ps margin at the clock tree stage. The plan treats five classes of endpoint apart,
+because their hold needs differ in kind: scan links within one clock leaf, scan links across two leaves,
+SRAM inputs (942), registers whose data comes from an input port (279, the chains' first scan inputs
+among them), and the other registers. Clock gate enables and output ports form no class and take the
+least margin of the stage.
 
 Hold is repaired at three stages, each with a margin for each class. A stage's margin is the sign-off bar
-plus the spread of the sign-off's hold slack less that stage's own estimate, measured for the same
-endpoints on the 1.2 database (run record 026), so that 99.5% of the endpoints that the stage leaves at its
-margin meet 10 ps at sign-off. The routed repair, on parasitics extracted as the sign-off extracts them,
-takes the rest, with the least difference seen there as its margin.
+plus the spread of the sign-off's hold slack less that stage's own estimate for the same endpoints,
+rounded up to half a picosecond. It covers the 0.5% point of the spread at the clock tree and global
+route stages and the least difference at the routed repair, on parasitics extracted as the sign-off
+extracts them. Each class takes the larger of the spreads measured on the 1.2 database (run record 026)
+and on the first 1.3 layout of run record 027 (measured in run record 029), where both exist. The two scan
+classes were measured on 1.3 alone, since 1.2 kept them in one class.
 
 .. list-table::
    :header-rows: 1
@@ -572,38 +575,40 @@ takes the rest, with the least difference seen there as its margin.
      - Clock tree (placement)
      - Global route
      - Routed repair
-     - Spread that sets it (ps, 0.5% point, least of both modes)
-   * - scan serial inputs
-     - 14
-     - 14
+   * - scan links within a leaf
+     - 13.5
+     - 13
+     - 10.5
+   * - scan links across leaves
+     - 16.5
+     - 16
      - 11
-     - 3.6, 3.6, 0.9 (least)
    * - registers
      - 13
-     - 12.5
+     - 13.5
      - 10.5
-     - 2.7, 2.5, 0.3 (least)
    * - input port registers
      - 17
-     - 17.5
-     - 13.5
-     - 6.8, 7.3, 3.4 (least), all in shift mode
+     - 20
+     - 14
    * - SRAM inputs
-     - 18
+     - 19
      - 19
      - 11
-     - 7.9, 8.7, 0.7 (least)
 
 The repair puts the library's hold cells ``HB1xp67`` to ``HB4xp67`` in front of the endpoint's own pin,
-the smallest whose delay at FF covers the miss (12.5, 18.2, 24.5 and 31.6 ps at 10 ps slew and 0.72 fF),
-so that one cell does the work of up to two and a half ``BUFx2`` (12 to 14 ps) and a scan link's cell
-delays no functional load. A cell is placed only where the endpoint's setup slack at SS keeps 10 ps after
-that cell's slow delay (23 to 74 ps). The platform's don't-use list takes every ``xp`` cell, these among
-them, and the flow keeps it, so the repair engines never choose them and only the class repair places
-them, by name. They have two signal pins,
-so rule (b) gives them no padding, and their pins on M1 are reached like those of a ``BUFx2`` (4 to 7
-sites wide against 5). The router left no violation around them (run record 027). The repair of the
-endpoints of no class uses the flow's ``BUFx2`` and pads no endpoint that meets its margin.
+the smallest whose delay at FF covers the miss, so that one cell does the work of up to two and a half
+``BUFx2`` (12 to 14 ps) and a scan link's cell delays no functional load. Into a flop's pin (0.72 fF) the
+four cells take 12.5, 18.2, 24.5 and 31.6 ps at FF, and into an SRAM input (5 fF) 28.8, 36.7, 44.0 and
+52.1 ps, at 10 ps of input slew. A cell is placed only where the endpoint's setup slack at SS keeps 10 ps
+after that cell's slow delay into the same load (23 to 74 ps, or 61 to 113 ps into an SRAM input). The
+platform's don't-use list takes every ``xp`` cell, these among them, and the flow keeps it, so the repair
+engines never choose them and only the class repair places them, by name. They have two signal pins, so
+rule (b) gives them no padding, and their pins on M1 are reached like those of a ``BUFx2`` (4 to 7 sites
+wide against 5). The router left no violation around them (run records 027 and 029). The repair of the
+endpoints of no class uses the flow's ``BUFx2`` and pads no endpoint that meets its margin. The router's
+setup repair also mends the hold misses that it meets, with ``BUFx2`` and ``BUFx4``, which no option of
+it turns off (design review, item H5).
 
 SRAM inputs. The SRAM views ask 50 ps of hold at every corner, and in 1.2 the SRAM clocks arrived 15.3 ps
 after their launching registers at FF on average. The clock tree stage moves each SRAM's clock pin from its
@@ -624,11 +629,15 @@ the flops of one leaf buffer follow each other, and the leaf groups follow the f
 west half of the chain's strip and down the east half. Most links then launch and capture on the same leaf
 net and see no skew, and only a link between two groups can see the skew of two leaves. The stitch skips
 the spare flip-flops, which stand off the chains on their tie nets, and stops on any chain above 600 flops
-as well as on a total that differs from the scan flops outside the spares.
+as well as on a total that differs from the scan flops outside the spares. A link whose two flops hang on
+different leaves is a class of its own, since it sees the skew of two leaves.
 
 Input port registers. The SDC's minimum input delay of 0 ps stays, and so do the constraints. These
-registers take the largest stage margins because the shift mode's port budget counts from its own mean
-arrival, which the flow, with the test inputs free in one functional SDC, does not see.
+registers take the largest stage margins because of their port budgets. In functional mode the AXI4-Lite
+inputs count from the mean arrival of a ``cfg_clk`` register, whose clock path the capture registers share,
+and the sign-off credits that shared path's pessimism. In shift mode they count from a ``clk`` register,
+with no such credit, and read about 23 ps less. The router credits neither, so its one functional view
+sees about the shift figure, and the margins come from the shift mode's spread (design review, item H4).
 
 Spare cells
 -----------

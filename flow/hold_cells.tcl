@@ -2,12 +2,13 @@
 #
 # Every endpoint under its class's margin gets the smallest hold cell whose delay at FF covers the miss, if the
 # endpoint's setup slack takes that cell's delay at SS with the guard to spare, else the largest that it takes.
+# The delays are those into a flop's pin, or into an SRAM input for the heavy classes.
 # After each pass the caller's retime script legalizes and re-times the design, and the next pass takes what is
 # left, up to the pass limit. The classes come from scripts/endpoint_classes.tcl, which the caller sources after
 # the SDC. Returns the cells added.
 
 proc repair_hold_classes {stage margins passes retime} {
-    global hold_cells hold_setup_guard report_dir
+    global hold_cells hold_heavy_classes hold_setup_guard report_dir
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set added {}
@@ -28,7 +29,11 @@ proc repair_hold_classes {stage margins passes retime} {
             set need [expr {[dict get $margins $class] - $slack}]
             set chosen ""
             foreach {cell delays} $hold_cells {
-                lassign $delays fast slow
+                lassign $delays fast slow heavy_fast heavy_slow
+                if {$class in $hold_heavy_classes} {
+                    set fast $heavy_fast
+                    set slow $heavy_slow
+                }
                 if {[string is double -strict $setup] && $setup - $slow < $hold_setup_guard} break
                 set chosen $cell
                 if {$fast >= $need} break

@@ -76,20 +76,24 @@ set clock_root_clearance 1.5
 
 # hold repair by endpoint class (specification, Hold plan)
 # The library's hold cells with their delay at FF (the lesser of rise and fall) and at SS (the greater), in ps,
-# at 10 ps input slew and 0.72 fF load, from the kit's LVT Liberty. The don't-use list keeps them from the
-# repair engines, so only the class repair places them.
+# at 10 ps input slew, first into 0.72 fF (a flop's pin) and then into 5.76 fF (an SRAM input's 5 fF), from
+# the kit's LVT Liberty. The don't-use list keeps them from the repair engines, so only the class repair
+# places them.
 set hold_cells {
-    HB1xp67_ASAP7_75t_L {12.5 23.3}
-    HB2xp67_ASAP7_75t_L {18.2 38.0}
-    HB3xp67_ASAP7_75t_L {24.5 54.8}
-    HB4xp67_ASAP7_75t_L {31.6 73.5}
+    HB1xp67_ASAP7_75t_L {12.5 23.3 28.8 61.1}
+    HB2xp67_ASAP7_75t_L {18.2 38.0 36.7 72.4}
+    HB3xp67_ASAP7_75t_L {24.5 54.8 44.0 90.9}
+    HB4xp67_ASAP7_75t_L {31.6 73.5 52.1 112.7}
 }
+set hold_heavy_classes {sram}
 set hold_setup_guard 10
 set hold_passes 3
-# Each margin is the sign-off bar of 10 ps plus the spread of sign-off less stage estimate on the 1.2 database
-# (run record 026), at the stage that repairs.
-set hold_margins_placement {scan_si 14 register 13 input_port 17 sram 18}
-set hold_margins_global_route {scan_si 14 register 12.5 input_port 17.5 sram 19}
+# Each margin is the sign-off bar of 10 ps plus the spread of sign-off less stage estimate, at the stage that
+# repairs, rounded up to half a picosecond: the 0.5% point at the clock tree and global route, the least
+# difference when routed. A class takes the larger of the 1.2 database's spread (run record 026) and that
+# of the first 1.3 layout (run record 029), where both exist.
+set hold_margins_placement {scan_si 13.5 scan_link 16.5 register 13 input_port 17 sram 19}
+set hold_margins_global_route {scan_si 13 scan_link 16 register 13.5 input_port 20 sram 19}
 
 # routing
 # Fill of each threshold flavour, since a filler takes the implant of its neighbours.
@@ -100,4 +104,4 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 
 # routed repair
 set eco_setup_margin 10
-set hold_margins_extracted {scan_si 11 register 10.5 input_port 13.5 sram 11}
+set hold_margins_extracted {scan_si 10.5 scan_link 11 register 10.5 input_port 14 sram 11}

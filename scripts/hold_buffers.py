@@ -8,7 +8,8 @@ import statistics
 import sys
 
 CLASSES = {
-    "scan_si": "scan serial inputs (SI)",
+    "scan_si": "scan links within a leaf (SI)",
+    "scan_link": "scan links across leaves (SI)",
     "input_port": "input port registers",
     "sram": "SRAM input pins",
     "register": "other registers",
