@@ -180,17 +180,17 @@ Hold margins
 
 The slice keeps its own hold margin, because flat timing of a chip with such slices has read hold 4 to 6 ps
 worse than the block alone. Every endpoint has at least +10 ps in both modes and at every corner, which
-the sign-off configuration holds as a goal on ``hold_slack_ns``. On the release 1.3 layout (run record 027)
-the worst is +10.95 ps at FF in both modes (``u_forward.cost_q[0]``), +17.9 ps at TT and +28.9 ps at SS.
-The input ports are timed with the SDC's minimum input delay of 0 ps and no driver, so the chip keeps the
-slice's margin when the data that it drives into the slice arrives no earlier than the clock edge at the
-slice's pins.
+the sign-off configuration holds as a goal on ``hold_slack_ns``. On the release 1.3 layout of run record
+029 the worst is +11.14 ps at FF in both modes (``u_forward.cost_q[29]``), +19.6 ps at TT and +26.7 ps at
+SS. The input ports are timed with the SDC's minimum input delay of 0 ps and no driver, so the chip keeps
+the slice's margin when the data that it drives into the slice arrives no earlier than the clock edge at
+the slice's pins.
 
 Release 1.3 repairs hold by class of endpoint, with a margin for each class measured against the sign-off
 (specification, Hold plan), and with the library's hold cells in front of each endpoint's pin. It holds
-2,160 hold buffers (154.1 um2), against 15,265 (1,182.1 um2) in releases 1.1 and 1.2, and ``make signoff``
+2,554 hold buffers (159.9 um2), against 15,265 (1,182.1 um2) in releases 1.1 and 1.2, and ``make signoff``
 fails above 4,500. ``make hold-buffers`` counts them by the class of endpoint that they serve, timed at SS
-and FF in both modes from the hand-off parasitics. A buffer that serves several classes (56 do) counts
+and FF in both modes from the hand-off parasitics. A buffer that serves several classes (10 do) counts
 for the class of its endpoint with the least slack.
 
 .. list-table::
@@ -201,25 +201,30 @@ for the class of its endpoint with the least slack.
      - Area (um2)
      - Endpoints served
      - 1.2 buffers
-   * - scan serial inputs
-     - 783
-     - 50.7
-     - 750
-     - 12,091
-   * - input port registers
-     - 219
-     - 14.9
-     - 144
+   * - scan links within a leaf
+     - 24
+     - 1.4
+     - 24
+     - 12,091 for all scan inputs
+   * - scan links across leaves
+     - 1,053
+     - 66.5
+     - 1,046
+     -
+   * - input port registers (with the chains' first scan inputs)
+     - 276
+     - 19.5
+     - 181
      - 222
    * - SRAM inputs
-     - 969
-     - 76.9
-     - 845
+     - 1,080
+     - 65.3
+     - 663
      - 2,636
    * - other registers
-     - 189
-     - 11.6
-     - 323
+     - 121
+     - 7.2
+     - 122
      - 316
 
 The count's own timing releases ``test_mode`` in both modes so that every gated register keeps its hold
@@ -227,10 +232,9 @@ check, and there its worst slacks can differ from the sign-off's by a few picose
 figures above are the ones that count.
 
 Each SRAM's clock pin sits on the branch net above the register leaves beside it, one buffer earlier than
-those registers. At SS the SRAM clocks arrive 26.6 ps before to 1.6 ps after the mean register arrival,
-and at FF 19.3 ps before to 5.7 ps after (own clock check, run record 027). The SRAM inputs' hold
-needs fell with it, to 969 hold cells on 942 inputs. The write paths keep +63.4 ps of setup at SS, and
-the read paths at least +197.9 ps of hold at FF.
+those registers. At SS the SRAM clocks arrive 26.4 to 0.7 ps before the mean register arrival, and at FF
+15.1 ps before to 8.4 ps after it (own clock check, run record 029). The write paths keep +38.6 ps of
+setup at SS, and the read paths at least +157.7 ps of hold at FF.
 
 Spare cells
 -----------

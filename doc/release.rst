@@ -139,7 +139,7 @@ Known limitations of 1.1:
   proves the final netlist equal to the RTL, but at 3d95791 its run time is not repeatable: a run
   without an answer fails it, as in run record 021. Later commits give it the synthesis stages as hints
   (Verification page, Weaknesses).
-- One mutant of the sign-off's draw survives (the emitter's ``queue_count_q[3]``), and the mutant check
+- One mutant of the sign-off's draw survives (the emitter's ``queue_count_q[3]``, which changes when words leave, Verification page), and the mutant check
   with seed 11 stays below its bar on four survivors without an answer (Verification page).
 - The lane count is 5, not the planned 8, so the slice has 9 SRAMs rather than 12 (run record 007), and
   the final database holds 98,052 cells against the planned 80,000, 15,265 of them hold buffers.

@@ -613,11 +613,11 @@ it turns off (design review, item H5).
 SRAM inputs. The SRAM views ask 50 ps of hold at every corner, and in 1.2 the SRAM clocks arrived 15.3 ps
 after their launching registers at FF on average. The clock tree stage moves each SRAM's clock pin from its
 own leaf buffer up onto the branch net that drives it and removes that buffer, so that the SRAM is clocked
-one buffer earlier than the registers beside it. On the first 1.3 layout (run record 027) the SRAM clocks
-arrive 26.6 ps before to 1.6 ps after the registers' mean arrival at SS, and 19.3 ps before to 5.7 ps after
-it at FF. The SRAM write paths then keep +63.4 ps of setup at SS (+108.4 ps in 1.2), and the read paths,
-which launch that much earlier, keep at least +197.9 ps of hold at FF, since the SRAM's clock-to-output
-alone is longer than any hold need. A branch net that
+one buffer earlier than the registers beside it. On the layout of run record 029 the SRAM clocks arrive
+26.4 to 0.7 ps before the registers' mean arrival at SS, and 15.1 ps before to 8.4 ps after it at FF, where
+the lane 2 memory's branch is itself late. The SRAM write paths then keep +38.6 ps of setup at SS, the
+layout's worst setup (+108.4 ps in 1.2), and the read paths, which launch that much earlier, keep at least
++157.7 ps of hold at FF, since the SRAM's clock-to-output alone is longer than any hold need. A branch net that
 drives an SRAM's clock pin still drives leaf buffers, so it counts as above the leaf level and keeps to M6
 and M7 under rule (a), with a via stack down to the pin. The clock script gives the SRAMs' offset from the
 registers' mean arrival on a line of its own. Its insertion delay is the latest sink, always a register,

@@ -98,7 +98,7 @@ passed:
    SCAN SHIFT PASS: 32 chains, longest 503, 1009 edges at 10 ns
    clock clk sinks 16119 insertion_max_ps 291.3 insertion_mean_ps 250.0 insertion_min_ps 219.3 skew_ps 71.9 (SS func)
    clock clk macros 9 offset_from_register_mean_ps -26.6 to 1.6 (SS func)
-   clock clk macros 9 offset_from_register_mean_ps -19.3 to 5.7 (FF func)
+   clock clk macros 9 offset_from_register_mean_ps -19.3 to 5.7 (TT func)
    clock cfg_clk sinks 133 insertion_max_ps 260.5 ... (SS func)
    HOLD BUFFERS PASS: 2160 hold buffers (154.08 um2), at most 4500; other standard cells 82600 (12578.47 um2)
 
