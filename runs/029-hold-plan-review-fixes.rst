@@ -96,7 +96,15 @@ and one when routed (3). It routed with no violation and every rule figure at 0.
 The sign-off figures come from ``signoff run --only slack,electrical`` on this layout (36 of 36 slack items
 passed). The worst SRAM input hold at FF is +15.0 ps, and an own OpenROAD session on the hand-off SPEF gives
 the read paths at least +157.7 ps of hold at FF in functional mode. The own checks that ran on it passed:
-the scan shift through 32 chains of 502 or 503 flops, and the clock figures at every corner and mode. At SS
+the scan shift through 32 chains of 502 or 503 flops, the clock figures at every corner and mode, and the
+hold buffer count:
+
+.. code-block:: text
+
+   HOLD BUFFERS PASS: 2554 hold buffers (159.88 um2), at most 4500; other standard cells 82325 (12538.30 um2)
+
+The placed standard cells are 84,879 and their area 12,698.2 um2 by that count, which takes ties in and
+fill, taps and macros out, as the sign-off's figures do. At SS
 ``clk`` has 290.2 ps of insertion delay and the SRAM clocks arrive 26.4 to 0.7 ps before the registers'
 mean, and at FF 15.1 ps before to 8.4 ps after it.
 
