@@ -243,6 +243,25 @@ them (task ``div_step_reset``); the bad mutant ``div_steps_eleven`` fails as it 
 The divider's reset). The four-state reset check passes on the patched RTL, and the scan shift check
 on the ECO netlist, with the ECO's chain report and its list of used spares.
 
+Release 1.3
+-----------
+
+Release 1.3 merges the 1.2 patches into ``rtl/`` and ``tb/``, byte for byte the patched copies that 1.2
+verified, and lays the design out again. The testbench and the generated test cases are locked for this
+release: the sign-off's lock check compares them with the locked copies, and neither changed. The bench's
+twelve runs, the six clear runs folded into ``malformed`` as in 1.2, passed on the RTL and on both netlists
+of the first 1.3 layout in the whole sign-off of run record 028 (bench 15 of 15 items, gatesim 24 of 24),
+and coverage and the mutant check kept their bars there with the survivors of 1.2.
+
+The hold plan changes the netlist in three ways that the function checks see. Hold cells are buffers in
+front of endpoints, so equivalence is unchanged by them. The chains are ordered again after the tree, so
+the scan shift check, which traces every chain in the hand-off netlist and flushes a pattern through it,
+is what shows the new order works (32 chains, run records 027 and 029). The sign-off's equiv check and the
+project's own equivalence check, which proves the final netlist equal to the merged RTL with the hints of
+its own synthesis in one step, both hold ``scan_en`` at 0, where the order does not matter. That own check
+passed in about 75 s on the layout of run record 027, and writes its run time into its log since commit
+5474465, so that every whole run records it.
+
 Weaknesses
 ----------
 
