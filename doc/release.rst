@@ -13,6 +13,14 @@ configuration left main with the commit that merged them. ``make signoff`` signs
 from the merged RTL with ``signoff/bshe.toml``, and builds only one earlier release, the 1.2 reference
 for the outline and pins (specification, Layout flow).
 
+The plan's margins were measured on the 1.2 database (run record 026) and again on the first 1.3 layout
+(run record 029), after a review of the plan (design review, Hold plan). The whole sign-off with
+``--record`` of the first 1.3 layout (run record 028, commit 00269fc) passed 28 checks and failed the
+goals on power alone, 68.826 mW against at most 68.584 mW, with 84,760 cells, 12,733 um2 and 2,160 hold
+buffers. The layout of commit 483b6e2 (run record 029) passed the slack check with +38.6 ps of setup and
++11.14 ps of hold and holds 2,554 hold buffers, and drew 68.856 mW. No release run of 1.3 has been made,
+so 1.2 stays the release. The power goal and the functional models at SS and TT stand open (README).
+
 The repository keeps no tags, so each release is named by its commit.
 
 Release 1.2
@@ -139,7 +147,8 @@ Known limitations of 1.1:
   proves the final netlist equal to the RTL, but at 3d95791 its run time is not repeatable: a run
   without an answer fails it, as in run record 021. Later commits give it the synthesis stages as hints
   (Verification page, Weaknesses).
-- One mutant of the sign-off's draw survives (the emitter's ``queue_count_q[3]``, which changes when words leave, Verification page), and the mutant check
+- One mutant of the sign-off's draw survives (the emitter's ``queue_count_q[3]``, which changes when
+  words leave, Verification page), and the mutant check
   with seed 11 stays below its bar on four survivors without an answer (Verification page).
 - The lane count is 5, not the planned 8, so the slice has 9 SRAMs rather than 12 (run record 007), and
   the final database holds 98,052 cells against the planned 80,000, 15,265 of them hold buffers.
