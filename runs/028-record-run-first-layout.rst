@@ -98,21 +98,23 @@ of these changes is in the flow yet.
 Own checks
 ----------
 
-``make -k signoff`` runs the own checks after the sign-off command, one after another. The same checks,
-run earlier on the same database (same final DEF) in a worktree of commit 4267ac2, passed but for two:
-the SLVT share (4.2%), the clock figures at every corner and mode, the scan shift through 32 chains, the
-equivalence of the final netlist with the merged RTL (about 75 s), the abstract LEF against the layout and
-against the 1.2 reference, the fill logic, the floorplan, the four-state reset check, the hold buffer count
-(2,160) and the models in shift mode. The models of the functional mode at SS and TT failed:
+``make -k signoff`` runs the own checks after the sign-off command, one after another, and ended with exit
+2 after about 4 h. Every own check passed but the models of the functional mode
+(``excerpts/028-own-checks.txt``): the SLVT share (4.2%), the clock figures at every corner and mode, the
+scan shift through 32 chains, the equivalence of the final netlist with the merged RTL (about 28 s), the
+abstract LEF against the layout and against the 1.2 reference (319 pins, 0 differences), the hold buffer
+count (2,160), the fill logic, the floorplan, the four-state reset check and the models in shift mode.
+The three functional models failed:
 
 .. code-block:: text
 
-   s_axil_awaddr[0]        hold           -    128.19    145.18    145.18   16.99  MISS   (SS)
    m_axis_tready           setup          -    106.75    116.72    116.72    9.97  MISS   (SS)
+   s_axil_awaddr[0]        hold           -    128.19    145.18    145.18   16.99  MISS   (SS)
    s_axil_awaddr[0]        hold           -    106.18    121.51    121.51   15.33  MISS   (TT)
+   s_axil_awaddr[0]        hold           -     93.77    105.95    105.95   12.18  MISS   (FF)
 
 The columns are the block's own arc, the model's, the model's derated, and their difference. The model's
 hold arc at ``s_axil_awaddr[0]`` stands above the block's, so it asks more hold than the block needs. On the
 layout of run record 029 only that arc misses at SS, by 19.75 ps, and it stays when every path from the
 port is taken rather than the three worst, and when the model is written with the pessimism credit off. Its
-cause is not found, and both models stand open in ``signoff/pending``.
+cause is not found, and the three models stand open in ``signoff/pending``.
