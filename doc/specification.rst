@@ -633,9 +633,10 @@ as well as on a total that differs from the scan flops outside the spares. A lin
 different leaves is a class of its own, since it sees the skew of two leaves.
 
 Clock power. The hold plan saves about 0.2 mW in hold cells and logic, but on 1.3's placements the tree
-builder made leaf clusters of about 20 sinks and a tree of 805 to 977 buffers, against 747 in 1.2, which
-drew 0.3 to 0.6 mW more (run record 028). The leaf clusters therefore fill up to 40 sinks, which gives
-about 580 leaf buffers and less clock power than 1.2 (run record 030).
+builder made leaf clusters of about 20 sinks and trees of 805 to 977 buffers, against 747 in 1.2, which
+drew 0.3 to 0.6 mW more (run record 028). Leaf clusters of up to 40 sinks brought the power under the goal
+but made four input port registers too late for their port budget, so the flow keeps the builder's own
+clusters for now (run record 030).
 
 Input port registers. The SDC's minimum input delay of 0 ps stays, and so do the constraints. These
 registers take the largest stage margins because of their port budgets. In functional mode the AXI4-Lite

@@ -9,8 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform's clock wire estimate is far above the trunk and leaf layers, so the tree is sized on M5's values.
 # Non-leaf nets keep to M6 and M7 by the clock layer range that the floorplan stores.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_leaf_sinks
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 # The clock wire setting above also drops the estimates from the extraction rules, which the repairs need.
 estimate_from_extraction_rules $extraction_rules
 report_cts -out_file $report_dir/cts_tree.txt

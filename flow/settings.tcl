@@ -72,9 +72,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
-# Leaf clusters fill up to this many sinks. Left to itself the tree builder made clusters of about 20 on 1.3's
-# placements, and up to 977 buffers that drew 0.3 to 0.6 mW more than 1.2's tree (run record 030).
-set clock_leaf_sinks 40
 set clock_root_clearance 1.5
 
 # hold repair by endpoint class (specification, Hold plan)

@@ -1,5 +1,5 @@
-030 Fuller leaf clusters for the clock power
-============================================
+030 Fuller leaf clusters for the clock power, tried and taken back
+==================================================================
 
 Why
 ---
@@ -34,11 +34,11 @@ leaves held 25 sinks at the median and up to 46; on 1.3's placements they held 1
      - 676 (283)
      - 68.376
 
-Fix
+Try
 ---
 
-The clock tree stage now asks the tree builder for leaf clusters of up to 40 sinks
-(``clock_leaf_sinks``). The layout of the flow with this one change, built from the flow of run record
+The clock tree stage asked the tree builder for leaf clusters of up to 40 sinks (commit 7100c03). The
+layout of the flow with this one change, built from the flow of run record
 029 at 8 threads, routed with no violation and every rule figure at 0. ``signoff run --only
 power,slack`` gave 68.376 mW (clock power 7.79 mW against 7.91 mW in 1.2, leakage 1.309 mW), setup
 +41.1 ps at SS and hold +12.49 ps at FF. It holds 2,223 hold cells (1,852 ``HB1xp67``, 214 ``HB2xp67``, 49
@@ -48,6 +48,15 @@ and FF in functional mode. ``clk`` has 315.7 ps of insertion delay at SS (limit 
 arrive 21.9 ps before to 6.1 ps after the registers' mean arrival there. The skew over all sinks grew from
 71.8 to 92.0 ps at SS.
 
-Not run on this layout: the whole sign-off, and of the own checks all but those above. Its power and
-setup differ from run record 028's recorded figures by -0.45 mW and +16 ps, which the next whole run's
-record check will compare.
+``signoff run --only clocks,placement,electrical`` then failed on the port budget's skew:
+
+.. code-block:: text
+
+   FAIL  clocks       12 of 13 items passed, 1108 s
+           fail port_skew/func/SS/clk: 0.060393 ns (at most 0.0476), in_data_q[38]$_DFF_P_/CLK at 0.3107, mean 0.2503; 4 of 192 port registers over
+
+The fuller clusters left four input stream registers 60.4 ps after the mean register arrival at SS, where
+the port budget allows 47.6 ps. The change was taken back in the next commit, so the flow builds the
+layout of run record 029 again, and the power goal stays open. Two tries have now missed it, this one and
+the tree without ``BUFx12`` below the root (68.721 mW). A third must keep the port registers' clusters
+near the mean, for instance with larger clusters away from the port registers alone.

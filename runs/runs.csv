@@ -32,4 +32,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 027,2026-12-25,00269fc,5,signoff-partial,24.8,0.0,10.95,0,0,12732.6,84760,hold plan first layouts: class repair with HB cells, SRAM clocks on branch nets, chains by clock leaf; 2160 hold buffers; --only slack electrical pass; scan shift and hold-buffer checks pass
 029,2026-12-25,483b6e2,5,signoff-partial,38.6,0.0,11.14,0,0,12695.5,84818,hold plan after review: correlation on 1.3 by split scan classes; extraction-rule estimates behind the tree; SRAM cells for 5 fF; 2554 hold cells; --only slack electrical pass; scan shift and clock checks pass
 028,2026-12-26,00269fc,5,signoff-record,24.8,0.0,10.95,0,0,12732.6,84760,make -k signoff --record from a clean clone: SIGNOFF FAIL 28 passed; goals fail on power_mw 68.826 (at most 68.584); frozen pins and outline pass; 14 figures recorded; further layouts 68.721 to 69.095 mW
-030,2026-12-26,7100c03,5,signoff-partial,41.1,0.0,12.49,0,0,12674.5,84327,leaf clusters up to 40 sinks: 584 leaves and 676 clock buffers; --only power slack: 68.376 mW; scan shift and clock figures SS and FF pass; clocks check not finished at landing
+030,2026-12-26,7100c03,5,signoff-partial,41.1,0.0,12.49,0,0,12674.5,84327,leaf clusters up to 40 sinks: 584 leaves and 676 clock buffers; --only power slack: 68.376 mW; --only clocks fails port_skew func SS 60.4 ps (at most 47.6); taken back
