@@ -182,9 +182,12 @@ The slice keeps its own hold margin, because flat timing of a chip with such sli
 worse than the block alone. Every endpoint has at least +10 ps in both modes and at every corner, which
 the sign-off configuration holds as a goal on ``hold_slack_ns``. On the release 1.3 layout of run record
 029 the worst is +11.14 ps at FF in both modes (``u_forward.cost_q[29]``), +19.6 ps at TT and +26.7 ps at
-SS. The input ports are timed with the SDC's minimum input delay of 0 ps and no driver, so the chip keeps
-the slice's margin when the data that it drives into the slice arrives no earlier than the clock edge at
-the slice's pins.
+SS. The chip keeps the slice's margin when the data that it drives into an input arrives no earlier than
+the mean clock arrival at the slice's registers, from which the sign-off counted the minimum input delay
+of 0 ps. On the release 1.2 database that mean is 262.8 ps after the edge at the ``clk`` pin at SS,
+200.3 ps at TT and 165.0 ps at FF for the inputs on ``clk``, and 263.9, 202.9 and 167.7 ps for the
+AXI4-Lite inputs, which count from the ``cfg_clk`` registers in functional mode (own clock check, run
+record 024). The sign-off timed every input with a ``BUFx4`` driver, which the timing models leave out.
 
 Release 1.3 repairs hold by class of endpoint, with a margin for each class measured against the sign-off
 (specification, Hold plan), and with the library's hold cells in front of each endpoint's pin. It holds

@@ -7,7 +7,7 @@ from. The encoding rules behind the output bits are in the specification, sectio
 Ports
 -----
 
-``LANES`` (default 8, accepted 4 to 12) is the only parameter. It sets the number of block types
+``LANES`` (default 5, accepted 4 to 12) is the only parameter. It sets the number of block types
 searched and has no effect on the ports.
 
 .. list-table::
@@ -149,7 +149,7 @@ the edge after the one at which the encoder takes it (see ``STATUS`` below).
 
    * - Case
      - What the block does
-   * - 2,049th entry without ``tlast``
+   * - More than 2,048 entries (no ``tlast`` on entry 2,048)
      - The meta-block ends at entry 2,048, and the rest up to and including ``tlast`` is accepted and
        dropped.
    * - Last kept entry is a command A (a command cut by ``tlast`` or by the 2,048 limit)
@@ -174,8 +174,9 @@ Registers
 ---------
 
 Registers are 32 bits at byte addresses. A read or write at an unmapped or unaligned address gets
-SLVERR, and a write there changes nothing. A write to a read-only register gets OKAY and changes nothing. ``wstrb`` selects the bytes written. Bits not listed read as
-zero and ignore writes.
+SLVERR. A write there changes nothing, and a read there returns 0. A write to a read-only register gets
+OKAY and changes nothing. ``wstrb`` selects the bytes written. Bits not listed read as zero and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +223,9 @@ zero and ignore writes.
      - 0
      - 15:0 malformed meta-blocks (saturates)
 
-``STATUS`` and ``ERROR_COUNT`` are cleared by ``rst_n``. A meta-block counts as written in ``STATUS``
-in the cycle after its last word is taken. The other registers are cleared by
-``s_axil_aresetn``.
+``STATUS`` and ``ERROR_COUNT`` are cleared by ``rst_n``. A meta-block is counted in ``STATUS`` at the
+``clk`` edge after the one that takes its last output word, so a read that completes at any later edge
+includes it. The other registers are cleared by ``s_axil_aresetn``.
 
 A write to ``ERROR_COUNT`` gets OKAY and clears the count, whatever its data and ``wstrb`` (0 included),
 so that software can clear it between jobs without ``rst_n``. Release 1.1 and earlier took such a write
@@ -271,23 +272,28 @@ below, with ``clk`` cycles counted from the edge that accepts the named transfer
    * - busy
      - From 8 cycles after the last entry of a meta-block is accepted while busy is 0, until that
        meta-block's first output word is offered. A meta-block that is complete while another one is
-       encoded is taken within 8 cycles after busy falls.
+       encoded is taken within 8 cycles after busy falls, and busy reads 1 from 8 cycles after that
+       until its first output word is offered.
      - From 8 cycles after a meta-block's last output word is taken, while no complete meta-block waits.
-       A meta-block left with no entries never sets busy.
+       It falls before a meta-block's last output word is taken, also while another one waits. A
+       meta-block left with no entries never sets busy.
    * - fill
      - From 2 cycles after a meta-block's first entry is accepted, until the encoder takes the
        meta-block.
      - From 8 cycles after the encoder takes the meta-block, until the next meta-block's first entry
        is accepted. The encoder takes it before its first output word is offered.
 
-Between these limits either value may be read. While a complete meta-block waits for the encoder, the
-first entry of the next one is held outside the fill buffer, so fill may also read 0 for up to 2 cycles
-after the encoder takes the waiting meta-block.
+Between these limits either value may be read. Where ``m_axis_tready`` holds output words of the
+meta-block before, a meta-block of at most three output words can be encoded in full before its first
+word is offered, so busy can fall before that word is offered. While a complete meta-block waits for the
+encoder, the first entry of the next one is held outside the fill buffer, so fill may also read 0 for up
+to 2 cycles after the encoder takes the waiting meta-block.
 
 Access rules
 ~~~~~~~~~~~~
 
-The interface takes one write and one read at a time. A write is accepted when both ``awvalid`` and
+The interface takes one write and one read at a time. A new write is accepted only after the response
+of the one before has been taken, and a new read likewise. A write is accepted when both ``awvalid`` and
 ``wvalid`` are high, and ``awready`` and ``wready`` rise together for one cycle. The response follows in
 the next cycle at the earliest and is held until ``bready``. A read is accepted in the same way, and
 ``rdata`` is held until ``rready``.
@@ -328,13 +334,20 @@ keeps running and keeps its phase through either reset.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - The input buffers, every phase of the encoder, the output stream, ``STATUS`` and ``ERROR_COUNT``.
-       A meta-block in progress is lost, and output words not yet taken are dropped.
+       A meta-block in progress is lost, and output words not yet taken are dropped. Both registers are
+       cleared at the second ``clk`` edge after the first edge X that samples ``rst_n`` low, so a read
+       that completes at X + 1 or X + 2 returns the values from before the clear, and one that
+       completes from X + 3 until the reset ends returns 0.
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low in the cycle after the first ``clk`` edge that
        samples ``rst_n`` low, and stay low until 2 cycles after the first edge that samples it high.
    * - ``s_axil_aresetn``
      - 3 ``cfg_clk`` cycles
-     - The AXI4-Lite state and the configuration registers. A meta-block in progress keeps its snapshot.
-       ``ERROR_COUNT`` is not touched, and a clear already started completes.
+     - The AXI4-Lite state and the configuration registers. The configuration registers take their
+       reset values at the second ``cfg_clk`` edge that samples ``s_axil_aresetn`` low. Until then they
+       keep their values, including a write that completes at the first such edge, so a meta-block
+       whose first entry is accepted at that first edge or at the ``clk`` edge after it uses those
+       values. A meta-block in progress keeps its snapshot. ``ERROR_COUNT`` is not touched, and a clear
+       already started completes.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low in every ``cfg_clk``
        cycle that starts at an edge that samples it low, and in the cycle that starts at the first edge
        that samples it high.
