@@ -18,3 +18,11 @@ proc estimate_from_extraction_rules {rules} {
 proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Inputs of one gate that carry the same signal are timed one by one, as the sign-off's timer times them. By
+# default the router's timer takes them as switching together, which shortens minimum delays through
+# reconvergent logic, by 8 to 11 ps an AO32x1 on the path from s_axil_awaddr[0], and so wrote that port's hold
+# arc about 20 ps above the block's own paths at SS.
+proc time_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
