@@ -86,13 +86,14 @@ $(HANDOFF_DIR)/model_%.sdc: constraints/%.sdc
 		grep -v '^[[:space:]]*set_driving_cell' $<; } > $@
 	@if grep -n '^[^#]*set_driving_cell' $@; then echo "$@ still drives its inputs"; exit 1; fi
 
-$(HANDOFF_DIR)/bshe_%.lib: $(HANDOFF_DIR)/bshe.spef $(MODEL_SDCS) scripts/timing_views.tcl
-	$(VIEW_ENV) SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+$(HANDOFF_DIR)/bshe_%.lib: $(HANDOFF_DIR)/bshe.spef $(MODEL_SDCS) scripts/timing_views.tcl $(PNR_HOOKS)
+	$(VIEW_ENV) SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) LAYOUT_HOOKS=$(PNR_HOOKS) \
 		SDC=$(HANDOFF_DIR)/model_$(word 1,$(subst _, ,$*)).sdc LIBERTY=$@ $(VIEW_PNR) scripts/timing_views.tcl \
 		> $(HANDOFF_DIR)/lib_$*.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/lib_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/bshe_%.sdc: $(HANDOFF_DIR)/bshe.spef constraints/%.sdc scripts/timing_views.tcl
-	$(VIEW_ENV) SPEF=$< MODE=$* CORNER=SS SDC=constraints/$*.sdc SDC_OUT=$@ $(VIEW_PNR) scripts/timing_views.tcl \
+$(HANDOFF_DIR)/bshe_%.sdc: $(HANDOFF_DIR)/bshe.spef constraints/%.sdc scripts/timing_views.tcl $(PNR_HOOKS)
+	$(VIEW_ENV) SPEF=$< MODE=$* CORNER=SS SDC=constraints/$*.sdc SDC_OUT=$@ LAYOUT_HOOKS=$(PNR_HOOKS) \
+		$(VIEW_PNR) scripts/timing_views.tcl \
 		> $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
 
 # product rule figures

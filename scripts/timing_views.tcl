@@ -1,5 +1,6 @@
 # Timing views of the final layout at one corner and mode: a Liberty model of the block, or the constraints as applied
-# Environment: PLATFORM_DIR, DEF, SPEF, CORNER (SS, TT or FF), MODE (func or shift), SDC, and LIBERTY or SDC_OUT (outputs)
+# Environment: PLATFORM_DIR, LAYOUT_HOOKS, DEF, SPEF, CORNER (SS, TT or FF), MODE (func or shift), SDC, and LIBERTY or
+# SDC_OUT (outputs)
 # Run one corner and mode a session: with several loaded, every view would take the slow corner's clock-to-output.
 
 source [file dirname [info script]]/../flow/settings.tcl
@@ -26,6 +27,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# delays as the sign-off's timer takes them
+source $::env(LAYOUT_HOOKS)
+time_inputs_one_by_one
 
 if {[info exists ::env(SDC_OUT)]} {
     write_sdc -map_hpins $::env(SDC_OUT)
