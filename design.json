@@ -61,7 +61,7 @@
       "+test=stalls +seed=2",
       "+test=review",
       "+test=short_after_long",
-      "+test=switch0",
+      "+test=switch0,uniform_map",
       "+test=malformed,clear,clear_traffic,clear_edges,clear_reads,clear_first,clear_reset +seed=6",
       "+test=modes",
       "+test=reset_core +seed=3",

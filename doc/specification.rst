@@ -198,14 +198,20 @@ The fields, in order:
    type.
 #. ``NPOSTFIX = 0`` (2 bits), ``NDIRECT = 0`` (4 bits).
 #. ``CONTEXT_MODE`` (2 bits) once for every literal block type.
-#. ``NTREESL - 1`` in the variable-length code, with ``NTREESL = 2 * NBLTYPESL``, then the literal
-   context map: ``RLEMAX = 0`` (1 bit), its tree, the ``64 * NBLTYPESL`` entries, and ``IMTF = 0`` (1 bit).
-   The entry of type t and context c is ``2t + context_map[c]``. The map's tree is fixed: with
-   ``d = ceil(log2 NTREESL)``, the first ``2^d - NTREESL`` symbols have length ``d - 1`` and the rest
-   length d. It is written as a complex tree.
+#. ``NTREESL - 1`` in the variable-length code, then the literal context map: ``RLEMAX = 0`` (1 bit),
+   its tree, the ``64 * NBLTYPESL`` entries, and ``IMTF = 0`` (1 bit). When the context map holds both
+   values, ``NTREESL = 2 * NBLTYPESL`` and the entry of type t and context c is ``2t + context_map[c]``.
+   A uniform map (all 64 bits 0, or all 1) uses one literal tree of each type, so
+   ``NTREESL = NBLTYPESL`` and every entry of type t is t. Either way the entries take every value from 0
+   to ``NTREESL - 1``, as RFC 7932, section 7.3 requires. With ``NTREESL = 1`` the context map is left out
+   (RFC 7932, section 9.2). The map's tree is fixed: with ``d = ceil(log2 NTREESL)``, the first
+   ``2^d - NTREESL`` symbols have length ``d - 1`` and the rest length d. It is written as a complex tree.
 #. ``NTREESD - 1 = 0`` in the variable-length code.
-#. The literal trees 0 to ``NTREESL - 1`` (tree ``2t + b`` is slot b of the lane numbered t), the
-   command trees of types 0 to ``NBLTYPESI - 1``, then the distance tree.
+#. The literal trees 0 to ``NTREESL - 1``, the command trees of types 0 to ``NBLTYPESI - 1``, then the
+   distance tree. When the map holds both values, literal tree ``2t + b`` is slot b of the lane numbered
+   t. With a uniform map, literal tree t is slot ``context_map[0]`` of the lane numbered t, and the other
+   slot's tree is not written. For example, the reset value of ``CONTEXT_MAP_LO`` and ``CONTEXT_MAP_HI``
+   with three literal types gives ``NTREESL = 3``, entries 0, 1 and 2, and slot 0 of each lane.
 
 Data
 ~~~~

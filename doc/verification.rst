@@ -18,6 +18,21 @@ a flipped bit makes the decode fail. The generator ``tests/cases/gen_cases.py`` 
 its own, turns it into entries with a greedy match finder, and writes the testbench's vectors at
 ``LANES`` = 5.
 
+The ``brotli`` package's decoder does not check that the values of a context map form the interval
+[0..NTREES-1] (RFC 7932, section 7.3), so ``tests/header_reader.py`` reads every meta-block's header back
+from the output bits on its own, as RFC 7932 gives it (sections 9.2, 9.3, 7.3, 3.4 and 3.5), and fails
+wherever a decoder that checks the format would stop: a map outside its interval, an incomplete prefix
+code, a symbol outside its alphabet or a run past the map's end. The tests run it on every meta-block of
+every case and of the random streams, where it also holds the header's length, MLEN, block types and
+context modes to the model's, and each type's map to the partition that ``CONTEXT_MAP_LO`` and
+``CONTEXT_MAP_HI`` give. It also reads the first meta-block of streams from the package's own encoder,
+whose maps use run lengths and the inverse move-to-front transform, and it is seen to fail on a
+hand-written header with NTREESL = 2 and a map of a single value.
+
+The case ``uniform_map`` holds the three literals 'a', 'b' and 'c' in contexts 0 to 2, first with the map
+at its reset value 0 and then all ones, and then meta-blocks of three to five literal block types under
+each uniform map. The random streams give about a third of their meta-blocks a uniform map.
+
 Two kinds of meta-block in the vectors cannot be decoded and are compared with the model only: a
 meta-block of one literal entry (in ``review`` and ``short_after_long``), and one group with every
 distance code from 16 to 63 and random extra bits.
@@ -247,11 +262,15 @@ Release 1.3
 -----------
 
 Release 1.3 merges the 1.2 patches into ``rtl/`` and ``tb/``, byte for byte the patched copies that 1.2
-verified, and lays the design out again. The testbench and the generated test cases are locked for this
-release: the sign-off's lock check compares them with the locked copies, and neither changed. The bench's
-twelve runs, the six clear runs folded into ``malformed`` as in 1.2, passed on the RTL and on both netlists
-of the first 1.3 layout in the whole sign-off of run record 028 (bench 15 of 15 items, gatesim 24 of 24),
-and coverage and the mutant check kept their bars there with the survivors of 1.2.
+verified, and lays the design out again. It also mends the header for a uniform context map, which the
+``uniform_map`` run and the header reader check, so the vectors of every case with a uniform map were
+written again from the model. The sign-off's lock check compares the limits and the pending list with
+their locked copies.
+
+The sign-off's function checks on the RTL of this release, run on their own, passed: bench 15 of 15
+items, coverage 99.49% of lines and 98.54% of branches, and mutants 28 of 30 caught in all and 20 of 20 in
+the control logic (run record 031). The two survivors are the header's ``info_seen_q`` bit and the
+emitter's ``queue_count_q[3]`` of the table in Mutants that survive.
 
 The hold plan changes the netlist in three ways that the function checks see. Hold cells are buffers in
 front of endpoints, so equivalence is unchanged by them. The chains are ordered again after the tree, so
@@ -266,6 +285,9 @@ Weaknesses
 ----------
 
 
+- The header reader stops at the end of the header, so the data that follows is checked only by the
+  ``brotli`` package's decoder and against the model. It reads the block's own headers through the model,
+  and the RTL's through the bench's comparison with the model.
 - The ``rst_n`` parts of ``clear_first`` and ``clear_reset`` pass on the 1.1 RTL too, since a core reset
   clears the count anyway. Those runs fail on 1.1 in their ``s_axil_aresetn`` parts.
 - The counting edge of a meta-block that waits for the encoder is not seen at the ports, so

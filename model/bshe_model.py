@@ -16,6 +16,8 @@ LITERALS = 0
 COMMANDS = 1
 CATEGORY_NAMES = ("literal", "command")
 
+MAP_MASK = (1 << 64) - 1
+
 FRAC = (0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15)
 
 
@@ -44,6 +46,14 @@ class Config:
 
     def tree_of(self, context):
         return (self.context_map >> context) & 1
+
+    def literal_slots(self):
+        """Literal tree slots that the map uses: the one slot of a uniform map, else both."""
+        if self.context_map & MAP_MASK == 0:
+            return (0,)
+        if self.context_map & MAP_MASK == MAP_MASK:
+            return (1,)
+        return (0, 1)
 
 
 def flog2(x):
@@ -533,10 +543,13 @@ class MetaBlockEncoder:
         self.lane_of_number = [sorted(numbering, key=numbering.get) for numbering in self.numbering]
         self.literal_trees = {}
         self.command_trees = {}
+        slots = self.config.literal_slots()
         for number, lane in enumerate(self.lane_of_number[LITERALS]):
             for slot in range(2):
-                self.literal_trees[(lane, slot)] = Tree.from_histogram(
-                    f"literal tree {2 * number + slot} (lane {lane} slot {slot})", final.literal[lane][slot])
+                name = f"literal tree (lane {lane} slot {slot}, not written)"
+                if slot in slots:
+                    name = f"literal tree {len(slots) * number + slots.index(slot)} (lane {lane} slot {slot})"
+                self.literal_trees[(lane, slot)] = Tree.from_histogram(name, final.literal[lane][slot])
         for number, lane in enumerate(self.lane_of_number[COMMANDS]):
             self.command_trees[lane] = Tree.from_histogram(
                 f"command tree {number} (lane {lane})", final.command[lane], COMMAND_ORDER)
@@ -547,16 +560,18 @@ class MetaBlockEncoder:
             name = CATEGORY_NAMES[category]
             self.type_trees.append(Tree.from_histogram(f"{name} block-type tree", self.type_histogram[category]))
             self.count_trees.append(Tree.from_histogram(f"{name} block-count tree", self.count_histogram[category]))
-        self.map_tree = fixed_map_tree(2 * len(self.numbering[LITERALS]))
+        literal_tree_count = len(slots) * len(self.numbering[LITERALS])
+        self.map_tree = fixed_map_tree(literal_tree_count) if literal_tree_count > 1 else None
 
         self._section("trees")
-        trees = [self.literal_trees[(lane, slot)] for lane in self.lane_of_number[LITERALS] for slot in range(2)]
+        trees = [self.literal_trees[(lane, slot)] for lane in self.lane_of_number[LITERALS] for slot in slots]
         trees += [self.command_trees[lane] for lane in self.lane_of_number[COMMANDS]]
         trees.append(self.distance_tree)
         for category in (LITERALS, COMMANDS):
             if len(self.numbering[category]) > 1:
                 trees += [self.type_trees[category], self.count_trees[category]]
-        trees.append(self.map_tree)
+        if self.map_tree is not None:
+            trees.append(self.map_tree)
         for tree in trees:
             for text in tree.describe():
                 self._line(text)
@@ -588,18 +603,23 @@ class MetaBlockEncoder:
         for number in range(literal_types):
             writer.write(self.config.context_mode & 3, 2, f"CMODE[{number}]")
 
-        write_varlen(writer, 2 * literal_types - 1, "NTREESL-1")
-        writer.write(0, 1, "RLEMAX")
-        self.map_tree.write_header(writer)
-        for number in range(literal_types):
-            for context in range(64):
-                self.map_tree.write_symbol(writer, 2 * number + self.config.tree_of(context),
-                                           f"context map type {number}" if context == 0 else None)
-        writer.write(0, 1, "IMTF")
+        # A uniform map uses one literal tree of each type, and the map must hold every value below NTREESL
+        # (RFC 7932, section 7.3), so the unused slot's tree is not written. One tree in all has no map.
+        slots = self.config.literal_slots()
+        write_varlen(writer, len(slots) * literal_types - 1, "NTREESL-1")
+        if self.map_tree is not None:
+            writer.write(0, 1, "RLEMAX")
+            self.map_tree.write_header(writer)
+            for number in range(literal_types):
+                for context in range(64):
+                    value = len(slots) * number + slots.index(self.config.tree_of(context))
+                    field = f"context map type {number}" if context == 0 else None
+                    self.map_tree.write_symbol(writer, value, field)
+            writer.write(0, 1, "IMTF")
         write_varlen(writer, 0, "NTREESD-1")
 
         for lane in self.lane_of_number[LITERALS]:
-            for slot in range(2):
+            for slot in slots:
                 self.literal_trees[(lane, slot)].write_header(writer)
         for lane in self.lane_of_number[COMMANDS]:
             self.command_trees[lane].write_header(writer)

@@ -202,6 +202,8 @@ module bshe_header
   logic [7:0]  word_q;
 
   // meta-block constants
+  logic        cmap_uniform_q;
+  logic [4:0]  map_trees;
   logic [4:0]  map_trees_q;
   logic [2:0]  map_depth_q;
   logic [4:0]  map_short_q;
@@ -309,12 +311,22 @@ module bshe_header
   logic [2:0]  cl_share_log;
   logic [2:0]  cl_greedy_len;
 
+  // uniform context map
+  // A map whose bits are all equal uses one literal tree of each type, so the header writes NTREESL =
+  // NBLTYPESL and that slot's trees alone. The snapshot holds from the meta-block's start, so the test is
+  // registered every cycle and is settled long before the header phase.
+  always_ff @(posedge clk) begin
+    cmap_uniform_q <= (&snap_cmap) || !(|snap_cmap);
+  end
+
+  assign map_trees = cmap_uniform_q ? {1'b0, lit_ntypes} : {lit_ntypes, 1'b0};
+
   // meta-block constants, fixed while the header is written
   always_ff @(posedge clk) begin
     if (start && phase == PH_HEADER) begin
-      map_trees_q <= {lit_ntypes, 1'b0};
-      map_depth_q <= 3'(bit_length({lit_ntypes, 1'b0} - 5'd1));
-      map_short_q <= 5'((6'd1 << bit_length({lit_ntypes, 1'b0} - 5'd1)) - {1'b0, lit_ntypes, 1'b0});
+      map_trees_q <= map_trees;
+      map_depth_q <= 3'(bit_length(map_trees - 5'd1));
+      map_short_q <= 5'((6'd1 << bit_length(map_trees - 5'd1)) - {1'b0, map_trees});
       lit_count_code_q <= block_count_code(lit_first_len);
       lit_count_extra_q <= 11'(lit_first_len - 12'(block_count_base(block_count_code(lit_first_len))));
       lit_count_bits_q <= 4'(block_count_extra(block_count_code(lit_first_len)));
@@ -456,20 +468,21 @@ module bshe_header
       S_NTREES: begin
         issue_stream = 1'b1;
         issue_data = {24'd0, map_trees_code[12:5]};
-        issue_count = {1'b0, map_trees_code[4:0]} + 6'd1;
+        issue_count = {1'b0, map_trees_code[4:0]} + {5'd0, map_trees_q != 5'd1};
       end
+      // The lookup writes entry {kind, bit}, so a uniform map's entry t goes in as t >> 1 and bit t[0].
       S_MAP: begin
         issue_stream = 1'b1;
         issue_mode = MODE_MAP;
         issue_count = 6'd8;
-        issue_kind = type_q;
+        issue_kind = cmap_uniform_q ? {1'b0, type_q[3:1]} : type_q;
         for (int j = 0; j < 8; j++) begin
-          issue_data[4 * j] = snap_cmap[{word_q[2:0], 3'(j)}];
+          issue_data[4 * j] = cmap_uniform_q ? type_q[0] : snap_cmap[{word_q[2:0], 3'(j)}];
         end
       end
       S_IMTF: begin
         issue_stream = 1'b1;
-        issue_count = 6'd2;
+        issue_count = (map_trees_q == 5'd1) ? 6'd1 : 6'd2;
       end
       T_INFO: begin
         issue_info = 1'b1;
@@ -591,8 +604,12 @@ module bshe_header
           if (issue) step_q <= S_NTREES;
         end
 
+        // One literal tree in all has no context map, RFC 7932 section 9.2.
         S_NTREES: begin
-          if (issue) begin
+          if (issue && map_trees_q == 5'd1) begin
+            step_q <= S_IMTF;
+          end
+          else if (issue) begin
             type_q <= '0;
             call_tree(SRC_MAP, 4'd0, 3'd0, 4'd0, S_MAP);
           end
@@ -614,7 +631,7 @@ module bshe_header
         S_IMTF: begin
           if (issue) begin
             type_q <= '0;
-            slot_q <= 1'b0;
+            slot_q <= cmap_uniform_q && snap_cmap[0];
             step_q <= S_LIT_TREE;
           end
         end
@@ -622,8 +639,8 @@ module bshe_header
         S_LIT_TREE: call_tree(SRC_LANE, lane_of_type(lit_lane_of, type_q), {2'd0, slot_q}, 4'd8, S_LIT_NEXT);
 
         S_LIT_NEXT: begin
-          slot_q <= !slot_q;
-          if (!slot_q) begin
+          slot_q <= cmap_uniform_q ? slot_q : !slot_q;
+          if (!slot_q && !cmap_uniform_q) begin
             step_q <= S_LIT_TREE;
           end
           else if (type_q == lit_ntypes - 4'd1) begin

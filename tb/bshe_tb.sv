@@ -1552,6 +1552,17 @@ module bshe_tb;
     check_idle();
   endtask
 
+  // The first meta-block goes in with no register written, so that the map is at its reset value.
+  task automatic run_uniform_map();
+    bit ones;
+    if (!config_matches(0)) fail("the first meta-block of the case does not use the reset values");
+    ones = 1'b0;
+    for (int j = 0; j < block_count; j++)
+      if (block_config(j, 2) == '1 && block_config(j, 3) == '1) ones = 1'b1;
+    if (!ones) fail("the case has no meta-block with the context map all ones");
+    run_plain();
+  endtask
+
   task automatic run_malformed();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2461,6 +2472,7 @@ module bshe_tb;
       "backpressure": run_backpressure();
       "stalls": run_stalls();
       "smoke", "review", "short_after_long", "switch0": run_plain();
+      "uniform_map": run_uniform_map();
       "malformed": run_malformed();
       "clear": run_clear();
       "clear_traffic": run_clear_traffic();

@@ -11,8 +11,10 @@ import pytest
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, ".."))
 sys.path.insert(0, os.path.join(HERE, "cases"))
+sys.path.insert(0, HERE)
 
 import gen_cases  # noqa: E402
+import header_reader  # noqa: E402
 from model import entries, rfc7932 as rfc  # noqa: E402
 from model.bshe_model import (COMMANDS, LITERALS, Config, MetaBlockEncoder, Tree, bit_cost, encode,  # noqa: E402
                               encode_stream, flog2, read_case, read_hex, word_bits)
@@ -26,6 +28,31 @@ def decode_blocks(blocks, lanes):
     words, errors = encode_stream(blocks, lanes)
     value, length = word_bits(words)
     return brotli.decompress(brotli_stream(value, length)), errors
+
+
+def check_headers(blocks, lanes):
+    """Read back the header of every meta-block and check it against the meta-block's own facts."""
+    headers = []
+    for transfers, config in blocks:
+        encoder = MetaBlockEncoder(transfers, config, lanes)
+        words, _ = encoder.run()
+        if not words:
+            continue
+        (value, length), = header_reader.meta_blocks(words)
+        header = header_reader.read_header(value, length)
+        assert header.end == encoder.header_bits
+        assert header.mlen == encoder.mlen and not header.last
+        assert (header.postfix, header.direct) == (0, 0)
+        assert header.context_modes == [config.context_mode] * header.block_types[0]
+        assert header.block_types[2] == 1 and header.distance_trees == 1
+
+        # the map keeps contexts apart exactly where CONTEXT_MAP does, within each type
+        for start in range(0, len(header.literal_map), 64):
+            trees = header.literal_map[start:start + 64]
+            for context in range(64):
+                assert (trees[context] == trees[0]) == (config.tree_of(context) == config.tree_of(0))
+        headers.append(header)
+    return headers
 
 
 def decodable(names):
@@ -143,6 +170,90 @@ def test_case_decodes(group):
     assert errors == group.errors
 
 
+# meta-block headers read back, RFC 7932 sections 7.3 and 9.2
+@pytest.mark.parametrize("name", gen_cases.CASE_NAMES)
+def test_case_headers(name):
+    for group in GROUPS[name]:
+        check_headers(group.blocks, gen_cases.LANES)
+
+
+@pytest.mark.parametrize("lanes", [4, 12])
+def test_uniform_map_headers_at_lane_limits(lanes):
+    for group in GROUPS["uniform_map"]:
+        check_headers(group.blocks, lanes)
+
+
+def test_uniform_map_case():
+    blocks = [block for group in GROUPS["uniform_map"] for block in group.blocks]
+    headers = check_headers(blocks, gen_cases.LANES)
+    maps = [config.context_map for _, config in blocks]
+    assert blocks[0][1] == Config() and maps[1] == (1 << 64) - 1
+    assert set(maps) == {0, (1 << 64) - 1}
+    assert all(header.literal_trees == header.block_types[0] for header in headers)
+    several = {context_map for header, context_map in zip(headers, maps) if header.block_types[0] >= 3}
+    assert several == {0, (1 << 64) - 1}
+
+
+def header_bits(fields):
+    value = 0
+    length = 0
+    for field, bits in fields:
+        value |= field << length
+        length += bits
+    return value, length
+
+
+def small_header(map_entries):
+    """Header of one literal type with NTREESL = 2, in which every tree is a simple code."""
+    # ISLAST to CMODE, MLEN 3
+    fields = [(0, 1), (0, 2), (2, 16), (0, 1), (0, 1), (0, 1), (0, 1), (0, 2), (0, 4), (0, 2)]
+
+    # NTREESL, RLEMAX, the map's tree of symbols 0 and 1, the map, IMTF and NTREESD
+    fields += [(1, 1), (0, 3), (0, 1), (1, 2), (1, 2), (0, 1), (1, 1)]
+    fields += [(entry, 1) for entry in map_entries] + [(0, 1), (0, 1)]
+
+    # two literal trees, the command tree and the distance tree
+    fields += [(1, 2), (0, 2), (0x61, 8)] * 2 + [(1, 2), (0, 2), (24, 10), (1, 2), (0, 2), (0, 6)]
+    return header_bits(fields)
+
+
+# a check that is seen to fail on a bad input
+@pytest.mark.parametrize("tree", [0, 1])
+def test_header_reader_rejects_a_uniform_map(tree):
+    value, length = small_header([tree] * 64)
+    with pytest.raises(header_reader.FormatError, match=r"not the interval \[0\.\.1\]"):
+        header_reader.read_header(value, length)
+
+
+def test_header_reader_reads_a_small_header():
+    entries_written = [context % 2 for context in range(64)]
+    value, length = small_header(entries_written)
+    header = header_reader.read_header(value, length)
+    assert (header.mlen, header.block_types, header.literal_trees, header.end) == (3, [1, 1, 1], 2, length)
+    assert header.literal_map == entries_written
+
+
+def test_header_reader_reads_reference_encoder_streams():
+    seen = set()
+    for quality in (2, 5, 9, 11):
+        for size in (3000, 60000):
+            data = gen_cases.web_text(1400 + size, size)
+            stream = brotli.compress(data, quality=quality, lgwin=18)
+            value = int.from_bytes(stream, "little")
+            _, start = header_reader.read_window_bits(value, 8 * len(stream))
+            header = header_reader.read_header(value, 8 * len(stream), start)
+            assert header.mlen <= len(data)
+            if header.literal_trees > 1:
+                seen.add("literal map")
+            if header.distance_trees > 1:
+                seen.add("distance map")
+            if any(header.rle_max):
+                seen.add("run lengths")
+            if any(header.inverse_mtf):
+                seen.add("inverse move to front")
+    assert seen == {"literal map", "distance map", "run lengths", "inverse move to front"}
+
+
 @pytest.mark.parametrize("lanes", [4, 12])
 @pytest.mark.parametrize("group", decodable(["review", "malformed"]))
 def test_review_decodes_at_lane_limits(group, lanes):
@@ -176,7 +287,9 @@ def test_tree_sizes_are_covered():
         for transfers, config in group.blocks:
             encoder = MetaBlockEncoder(transfers, config, gen_cases.LANES)
             encoder.run()
-            trees = list(encoder.literal_trees.values()) + list(encoder.command_trees.values())
+            trees = [encoder.literal_trees[(lane, slot)] for lane in encoder.lane_of_number[LITERALS]
+                     for slot in config.literal_slots()]
+            trees += list(encoder.command_trees.values())
             trees.append(encoder.distance_tree)
             for tree in trees:
                 seen.add((tree.name.split(" ")[0], min(tree.used, 2)))
@@ -225,12 +338,14 @@ def test_random_streams_decode(seed):
     serializer = Serializer(seed, generator.random(), generator.random())
     blocks = []
     for commands in plans:
+        context_map = generator.choice((0, (1 << 64) - 1, generator.getrandbits(64)))
         config = Config(generator.randrange(4096) if seed % 2 else generator.choice((0, 1, 4095)),
-                        generator.randrange(4096), generator.getrandbits(64), generator.randrange(4))
+                        generator.randrange(4096), context_map, generator.randrange(4))
         blocks.append((entries.transfers(serializer.meta_block(commands, config.context_mode)), config))
     decoded, errors = decode_blocks(blocks, lanes)
     assert decoded == data[:end]
     assert errors == [0] * len(blocks)
+    check_headers(blocks, lanes)
 
 
 # malformed input
