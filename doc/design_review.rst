@@ -71,7 +71,8 @@ case, its severity, the fix that the specification now carries, and the test or 
      - minor
      - Port budgets count from the mean clock arrival, and port registers are balanced within 30 ps of
        it.
-     - Sign-off clocks check and the project's skew script.
+     - Own port skew check (``make check-port-skew``) at every corner and mode, and the sign-off's
+       clocks check at its own bar of 47.6 ps (5% of the period).
    * - R10
      - Two distance updates in a row meet on the single-port 64x28 during the seed.
      - minor

@@ -152,6 +152,21 @@ $(CHECK_DIR)/clock_%.pass: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.spef scripts/clock_f
 
 CLOCK_CHECKS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CHECK_DIR)/clock_$(corner)_$(mode).pass))
 
+# Port registers against the mean clock arrival that the port budgets count from, at a bar of the project's own
+# below the sign-off's 5% of the period. The report stays when the check fails.
+PORT_SKEW_PS ?= 30
+
+$(CHECK_DIR)/port_skew_%.pass: $(FINAL_DEF) $(HANDOFF_DIR)/bshe.spef scripts/port_skew.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(dir $@)
+	$(VIEW_ENV) SPEF=$(HANDOFF_DIR)/bshe.spef CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+		SDC=constraints/$(word 2,$(subst _, ,$*)).sdc BAR_PS=$(PORT_SKEW_PS) REPORT=$(CHECK_DIR)/port_skew_$*.txt \
+		$(TIMER) scripts/port_skew.tcl > $(CHECK_DIR)/port_skew_$*.log 2>&1 \
+		|| { grep -v '^\[' $(CHECK_DIR)/port_skew_$*.log | cut -c 1-160 | tail -n 12; exit 1; }
+	@grep -E '^(clock [^ ]+ port_registers|port_registers) ' $(CHECK_DIR)/port_skew_$*.txt | cut -c 1-160
+	@touch $@
+
+PORT_SKEW_CHECKS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(CHECK_DIR)/port_skew_$(corner)_$(mode).pass))
+
 # The chains are traced in the hand-off netlist, and the testbench flushes a pattern through all of them.
 $(CHECK_DIR)/scan/files.f: $(HANDOFF_DIR)/bshe.v scripts/scan_shift.py $(MACRO_MODELS)
 	python3 scripts/scan_shift.py --netlist $< --out $(dir $@) --chains $(SCAN_CHAINS) --longest $(SCAN_LONGEST) \
@@ -241,14 +256,15 @@ $(CHECK_DIR)/hold_buffers.pass: $(HOLD_SESSIONS) $(FINAL_DEF) scripts/hold_buffe
 .PHONY: hold-buffers
 hold-buffers: $(CHECK_DIR)/hold_buffers.pass
 
-OWN_CHECKS = $(CHECK_DIR)/slvt.pass $(CLOCK_CHECKS) $(CHECK_DIR)/scan.pass $(CHECK_DIR)/equivalence.pass \
-	$(CHECK_DIR)/abstract.pass $(CHECK_DIR)/abstract_reference.pass $(MODEL_CHECKS) $(CHECK_DIR)/fill_logic.pass \
-	$(CHECK_DIR)/hold_buffers.pass
+OWN_CHECKS = $(CHECK_DIR)/slvt.pass $(CLOCK_CHECKS) $(PORT_SKEW_CHECKS) $(CHECK_DIR)/scan.pass \
+	$(CHECK_DIR)/equivalence.pass $(CHECK_DIR)/abstract.pass $(CHECK_DIR)/abstract_reference.pass $(MODEL_CHECKS) \
+	$(CHECK_DIR)/fill_logic.pass $(CHECK_DIR)/hold_buffers.pass
 
-.PHONY: own-checks check-slvt check-clocks check-scan check-abstract check-models power-sources
+.PHONY: own-checks check-slvt check-clocks check-port-skew check-scan check-abstract check-models power-sources
 own-checks: $(OWN_CHECKS)
 check-slvt: $(CHECK_DIR)/slvt.pass
 check-clocks: $(CLOCK_CHECKS)
+check-port-skew: $(PORT_SKEW_CHECKS)
 check-scan: $(CHECK_DIR)/scan.pass
 check-abstract: $(CHECK_DIR)/abstract.pass
 check-models: $(MODEL_CHECKS)
