@@ -71,33 +71,34 @@ resets have ended, from an unknown start and from a random start.
 Mutants that survive
 --------------------
 
-The release draw (the check's default seed, run records 019 and 021) leaves three survivors. ``make
-mutant-proofs`` (outside CI, ``tests/proofs``) proves that the two in the header writer change nothing
-that the block puts out. The third, in the emitter, changes when words leave, and the same target proves
-where it departs from the original and shows a word that leaves later.
+The release draw (the check's default seed) on the RTL of release 1.3 leaves two survivors (run record
+031). It caught 28 of 30 mutants over all modules and 20 of 20 in control logic. It also proved two
+mutants equivalent on its own (the header's ``kraft_q`` at line 806 and the sequencer's ``div_step_q``
+reset at line 293) and set one aside by rule, and drew another in place of each. ``make mutant-proofs``
+(outside CI, ``tests/proofs``) proves that the survivor in the header writer changes nothing that the
+block puts out. The other, in the emitter, changes when words leave, and the same target proves where it
+departs from the original and shows a word that leaves later.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no test kills it
-   * - ``bshe_header.sv`` 755, bit 3 of ``info_seen_q + 1`` stuck at 1
+   * - ``bshe_header.sv`` 772, bit 3 of ``info_seen_q + 1`` stuck at 1
      - The counter is read only in one state, where both versions reach 9 in the same cycle. The proof
        pairs the header with a patched copy on free inputs, from all-zero registers, and every header
        output is equal in every cycle (SBY, scorr and pdr).
-   * - ``bshe_header.sv`` 595, ``issue`` stuck at 1 in the logic of ``tree_kind_q``
-     - It clears ``tree_kind_q`` a few cycles early while the header waits for output credit, so the
-       header's ``ext_addr``, ``aux_tree_sel`` and ``aux_len_sel`` do change in those cycles. The lanes
-       take ``ext_addr`` only with an ``ext_valid`` bit, and the aux tree builder uses the two selects
-       only to pick its answers. The proof compares ``ext_addr`` under ``ext_valid`` and the answers
-       that the selects pick, and every other output in every cycle. The two reader facts were read in
-       the RTL, not proved.
    * - ``bshe_emit.sv`` 777, ``queue_count_q[3]`` stuck at 1
      - The emitter then offers an empty put (no bits, length 0, not last) whenever its queue is empty.
        The packer takes it and changes nothing. The packer pair of the mutant proofs shows this for
        every packer output in every cycle. While the packer is stalled, though, the empty put holds the
        emitter's output register, so later items leave the queue later and a word can leave one or more
        cycles later. The interface page allows that. See below.
+
+The draws of releases 1.1 and 1.2 left a third survivor, ``issue`` stuck at 1 in the logic of the
+header's ``tree_kind_q`` (line 595 of that RTL). Release 1.3 gives that ``S_NTREES`` step a second arm for
+a meta-block with one literal tree in all, and its draw takes no mutant of the step. The proof that
+``make mutant-proofs`` keeps for it (``tree_kind_ntrees``) had no answer on this RTL (Weaknesses).
 
 We ran the bench on a copy of the RTL with the emitter's mutant applied and logged the cycle of every
 word taken. In ``stalls`` seed 2, word 1,517 is taken 4 cycles later and the other 1,669 words in the
@@ -129,12 +130,12 @@ bench check can see a gap that the interface page allows, so the mutant stays a 
 The mutant check with seed 11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check with seed 11 (``signoff run signoff/bshe.toml --only mutants --seed 11``) draws other
-mutants of the same RTL. It ran on its own, with no other check before it, and asked for nothing
-further. It drew 30 mutants over all modules and 20 more in control logic. In the draw over all modules
-it proved 1 mutant equivalent and set 1 aside, in control logic it proved 2 equivalent, and it set 20
-more aside by rule (RAM pins while idle, unused reads, order of words, scan mode). Each of these was
-replaced by another.
+The mutant check with seed 11 (``signoff run signoff/bshe.toml --only mutants --seed 11``) drew other
+mutants of the release 1.1 RTL (run record 021), whose line numbers the table below gives. It ran on its
+own, with no other check before it, and asked for nothing further. It drew 30 mutants over all modules
+and 20 more in control logic. In the draw over all modules it proved 1 mutant equivalent and set 1 aside,
+in control logic it proved 2 equivalent, and it set 20 more aside by rule (RAM pins while idle, unused
+reads, order of words, scan mode). Each of these was replaced by another.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +297,10 @@ Weaknesses
 - The emitter's mutant of the release draw survives. Its proofs cover the emitter up to the first stall
   on an empty put, and the copy's output registers. That its words stay the same rests on the bench and
   the reading of the RTL.
+- ``make mutant-proofs`` fails on the RTL of release 1.3, because ``tree_kind_ntrees`` has no answer
+  within its limit of 900 seconds. Its patch clears the header's ``tree_kind_q`` in every ``S_NTREES``
+  cycle, which now also differs from the original where that step takes its new arm for one literal
+  tree, so it no longer stands for one mutant. The other nineteen tasks end as expected.
 - Four survivors of the mutant check with seed 11 are proved equivalent outside the sign-off, which
   still counts them, so with seed 11 the check fails its bar of 85% for all modules.
 - The forward pair's proof holds ``test_mode`` low, so ``lowest_q[9]`` in scan mode is not decided.
