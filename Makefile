@@ -91,6 +91,7 @@ $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
 
 $(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/detail_place.odb FORCE
 	$(call checksums,$(FLOW_DIR)/detail_place.def $(FLOW_COMMON) flow/cts.tcl flow/figures.tcl flow/restitch.tcl \
+		flow/port_clocks.tcl \
 		flow/scan_nets.tcl flow/endpoint_classes.tcl flow/hold_cells.tcl scripts/dfm_check.tcl)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs

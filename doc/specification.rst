@@ -539,8 +539,9 @@ its inputs changes.
    * - detailed placement
      - legalization with the padding of rule (b), repair of slew, fanout and setup
    * - clock tree
-     - trunk on M6 and M7, leaf tree, SRAM clock pins moved up onto their branch nets, scan chains
-       ordered by clock leaf, repair of setup, hold repair by endpoint class
+     - trunk on M6 and M7, leaf clusters of up to 40 sinks, SRAM clock pins moved up onto their branch
+       nets, scan chains ordered by clock leaf, port registers moved to leaves near the mean arrival,
+       repair of setup, hold repair by endpoint class
    * - global route
      - routing guides, repair with estimated wires, hold repair by endpoint class
    * - detailed route
@@ -638,11 +639,20 @@ the spare flip-flops, which stand off the chains on their tie nets, and stops on
 as well as on a total that differs from the scan flops outside the spares. A link whose two flops hang on
 different leaves is a class of its own, since it sees the skew of two leaves.
 
-Clock power. The hold plan saves about 0.2 mW in hold cells and logic, but on 1.3's placements the tree
-builder made leaf clusters of about 20 sinks and trees of 805 to 977 buffers, against 747 in 1.2, which
-drew 0.3 to 0.6 mW more (run record 028). Leaf clusters of up to 40 sinks brought the power under the goal
-but made four input port registers too late for their port budget, so the flow keeps the builder's own
-clusters for now (run record 030).
+Clock power and port registers. The hold plan saves about 0.2 mW in hold cells and logic, but on 1.3's
+placements the tree builder's own leaf clusters held about 20 sinks, and its trees of 805 to 977 buffers
+drew 0.3 to 0.6 mW more than 1.2's 747 (run record 028). The clock tree stage therefore asks for leaf
+clusters of up to 40 sinks. Larger clusters leave some port registers far from the mean clock arrival,
+from which the port budgets count: four input stream registers arrived 60 ps after it at SS (run record
+030), and the port registers must stay within 30 ps of it. So once the tree is built, every register on a
+port path that lies more than 12 ps from the mean at SS, by the placement estimate, moves its clock pin to
+a leaf net within 30 um whose registers arrive within those 12 ps, the nearest to the mean with 0.3 ps
+counted for each micron of distance. A leaf takes at most four such registers, and a register moves only
+between leaves under the same clock gate. A late register that no leaf serves gets a ``BUFx4`` leaf buffer
+of its own, with the others of its leaf, on the net that drives its leaf buffer, because a buffer with a
+few sinks close by arrives earlier than one with forty. The stage lists every move in
+``cts_port_clocks.txt``, and the project's port skew check holds each port register within 30 ps of the
+mean at every corner and mode on the final database.
 
 Input port registers. The SDC's minimum input delay of 0 ps stays, and so do the constraints. These
 registers take the largest stage margins because of their port budgets. In functional mode the AXI4-Lite

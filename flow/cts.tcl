@@ -9,7 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform's clock wire estimate is far above the trunk and leaf layers, so the tree is sized on M5's values.
 # Non-leaf nets keep to M6 and M7 by the clock layer range that the floorplan stores.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_leaf_sinks
 # The clock wire setting above also drops the estimates from the extraction rules, which the repairs need.
 estimate_from_extraction_rules $extraction_rules
 report_cts -out_file $report_dir/cts_tree.txt
@@ -69,6 +70,17 @@ source [file dirname [info script]]/restitch.tcl
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# port registers near the mean arrival
+# The moves change the mean arrival a little, so the budgets are read again after them.
+source [file dirname [info script]]/port_clocks.tcl
+move_port_clocks $port_clock_band $port_clock_reach $port_clock_most_added $port_clock_wire_ps \
+    $port_clock_buffer cts
+detailed_placement
+estimate_parasitics -placement
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement

@@ -73,6 +73,15 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_root_clearance 1.5
+set clock_leaf_sinks 40
+# Port registers outside this band around the mean arrival at SS, in ps, move to the leaf within reach (um)
+# whose registers arrive within the band, the nearest to the mean with wire counted at the given ps a micron.
+# Each leaf takes a few of them at most, and the late ones that no leaf serves get a leaf buffer of their own.
+set port_clock_band 12
+set port_clock_reach 30
+set port_clock_wire_ps 0.3
+set port_clock_most_added 4
+set port_clock_buffer BUFx4_ASAP7_75t_L
 
 # hold repair by endpoint class (specification, Hold plan)
 # The library's hold cells with their delay at FF (the lesser of rise and fall) and at SS (the greater), in ps,
