@@ -17,7 +17,8 @@ slice's boundary against that edge, with 950 ps of input delay and 1,050 ps of o
 The insertion delay at the slow corner is at most 380 ps for ``clk`` and 450 ps for ``cfg_clk`` (the
 specification's targets), so that the slice balances with the match finder and its neighbours. The
 measured figures are in the README's table. Port budgets count from the mean clock arrival at the
-slice's registers, and the port registers sit within 30 ps of that mean.
+slice's registers, and the port registers sit within 30 ps of that mean at every corner and mode, which
+the project's port skew check holds on the final database (README).
 
 Resets
 ------
