@@ -106,6 +106,11 @@ buffers of their own. The port skew check then gives 23.2 ps at SS, 13.1 ps at T
 functional mode, all at ``u_cfg_clock.phase_q``, with the ``cfg_clk`` registers within 1.7 ps
 (``excerpts/031-port-skew.txt``).
 
+On the release 1.2 database, which ``make reference`` rebuilds, with the SPEF of the hand-off's
+extraction script, the same check gives 7.2 ps at SS and TT and 6.7 ps at FF in both modes
+(``excerpts/031-port-skew-1.2.txt``): 1.2's tree, built with the builder's own clusters and 15,265 hold
+buffers, kept its port registers close to the mean.
+
 The port skew check was seen to fail three times on bad inputs while it was written: at a bar of 5 ps
 (81 registers over), on a copy of the layout with ``in_data_q[0]``'s clock pin moved two buffers up the
 tree (``offset_ps -89.9``), and without the SPEF. On the layouts above it also failed for real twice.
