@@ -233,6 +233,8 @@ the region's rows), and the spares (flip-flops on leaf nets with inputs tied, ti
        buffers' input pins, back to the first register, macro or port (813 gates).
      - The fill logic check now also holds every driver of a buffer input pin between the pin edges: it
        fails on the first region layout (23 outside) and on 1.0 (22), and passes on the release layout.
+       Since release 1.3 the buffers' clock pins hang on branch nets of the clock tree (Hold plan), so
+       the check leaves clock nets out, and it still fails on a write enable's driver moved east.
    * - F2
      - The region spanned the whole channel, over both hold-buffer bands, so the hold buffers of the
        buffers' inputs could not stand beside their pins: 112 stood above and below the region, and 60

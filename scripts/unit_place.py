@@ -43,10 +43,11 @@ def pin_uses(paths):
     return outputs, clocks
 
 
-def signal_nets(path):
+def signal_nets(path, skip_clocks=False):
     """Cells and pins of every net, from the NETS section of a DEF."""
     nets = []
     net = None
+    last = None
     section = False
     with open(path) as layout:
         for line in layout:
@@ -60,12 +61,16 @@ def signal_nets(path):
             if line.startswith("    - "):
                 net = []
                 nets.append(net)
-            elif net is None or not line.lstrip().startswith("("):
+                last = net
+            elif net is not None and not line.lstrip().startswith("("):
                 net = None
-                continue
-            net.extend(PIN.findall(line.split(" + ", 1)[0]))
-            if " + " in line or line.rstrip().endswith(";"):
-                net = None
+            if net is not None:
+                net.extend(PIN.findall(line.split(" + ", 1)[0]))
+                if " + " in line or line.rstrip().endswith(";"):
+                    net = None
+            # The SRAMs' LEF declares the clock pin a signal, so clock nets are told by the DEF's USE.
+            if skip_clocks and last is not None and "+ USE CLOCK" in line:
+                last.clear()
     return nets
 
 
@@ -188,10 +193,10 @@ def main():
     low = min(min(segment[0], segment[2]) for _name, _side, segment in edges)
     high = max(max(segment[0], segment[2]) for _name, _side, segment in edges)
     edge_names = {name for name, *_rest in macros if pattern.search(picture.display(name))}
-    nets_by_pins = signal_nets(args.def_file)
+    # The clock tree, not the fill logic, drives the buffers' clock pins, which sit on branch nets.
     outside = []
     driven = 0
-    for net in nets_by_pins:
+    for net in signal_nets(args.def_file, skip_clocks=True):
         if not any(name in edge_names and pin not in outputs.get(masters[name], ())
                    and pin not in clocks.get(masters[name], ()) for name, pin in net):
             continue
@@ -213,6 +218,7 @@ def main():
     reach = collections.Counter()
     macro_names = {name for name, *_rest in macros}
     skipped = 0
+    nets_by_pins = signal_nets(args.def_file)
     for net in nets_by_pins:
         if not any(unit_of.get(name) == args.unit for name, _pin in net):
             continue
