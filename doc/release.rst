@@ -6,20 +6,26 @@ Release 1.3 (in progress)
 
 Release 1.3 is the design of release 1.2 laid out again on the same outline and pins, with most of the
 hold buffers of 1.1 and 1.2 taken back (specification, Layout flow, Hold plan). In it the ``ERROR_COUNT``
-clear of 1.2 is part of the RTL and the testbench: ``rtl/`` is the 1.1 RTL with the
-1.2 RTL patch applied and ``tb/bshe_tb.sv`` the 1.1 testbench with the 1.2 bench patch applied, byte for
-byte the patched copies that 1.2 synthesized and simulated. The ECO's patches, its script and its sign-off
+clear of 1.2 is part of the RTL and the testbench: the merge commit c60f6e9 made ``rtl/`` the 1.1 RTL
+with the 1.2 RTL patch applied and ``tb/bshe_tb.sv`` the 1.1 testbench with the 1.2 bench patch applied,
+byte for byte the patched copies that 1.2 synthesized and simulated, and the header mend followed. The
+ECO's patches, its script and its sign-off
 configuration left main with the commit that merged them. ``make signoff`` signs off the database that the flow builds
 from the merged RTL with ``signoff/bshe.toml``, and builds only one earlier release, the 1.2 reference
 for the outline and pins (specification, Layout flow).
 
 The plan's margins were measured on the 1.2 database (run record 026) and again on the first 1.3 layout
-(run record 029), after a review of the plan (design review, Hold plan). The whole sign-off with
-``--record`` of the first 1.3 layout (run record 028, commit 00269fc) passed 28 checks and failed the
-goals on power alone, 68.826 mW against at most 68.584 mW, with 84,760 cells, 12,733 um2 and 2,160 hold
-buffers. The layout of commit 483b6e2 (run record 029) passed the slack check with +38.6 ps of setup and
-+11.14 ps of hold and holds 2,554 hold buffers, and drew 68.856 mW. No release run of 1.3 has been made,
-so 1.2 stays the release. The power goal and the functional models at SS and TT stand open (README).
+(run record 029), after a review of the plan (design review, Hold plan). Release 1.3 also mends the
+header for a uniform context map, which release 1.2 writes against RFC 7932, section 7.3 (specification,
+Meta-block header), and asks the tree builder for leaf clusters of up to 40 sinks, with the port registers
+moved to leaves near the mean arrival (specification, Hold plan), so that its clock tree draws less than
+1.2's. The whole sign-off with ``--record`` of commit 812df63 (run record 032) ended ``SIGNOFF PASS``
+with 29 checks: 83,632 cells, 12,596 um2, 2,200 hold buffers, 68.431 mW, setup +54.6 ps and hold
++11.48 ps. No release run of 1.3 has been made, so 1.2 stays the release.
+
+Release 1.2 and the releases before it carry the header's fault: with ``CONTEXT_MAP_LO`` and
+``CONTEXT_MAP_HI`` at their reset value 0, or all 1, a decoder that checks RFC 7932, section 7.3 rejects
+their meta-blocks. Software that writes a map that holds both values gets correct streams from them.
 
 The repository keeps no tags, so each release is named by its commit.
 
