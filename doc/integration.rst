@@ -181,20 +181,22 @@ Hold margins
 
 The slice keeps its own hold margin, because flat timing of a chip with such slices has read hold 4 to 6 ps
 worse than the block alone. Every endpoint has at least +10 ps in both modes and at every corner, which
-the sign-off configuration holds as a goal on ``hold_slack_ns``. On the release 1.3 layout of run record
-029 the worst is +11.14 ps at FF in both modes (``u_forward.cost_q[29]``), +19.6 ps at TT and +26.7 ps at
+the sign-off configuration holds as a goal on ``hold_slack_ns``. On the 1.3 layout of run record 032 the
+worst is +11.48 ps at FF in both modes (a scan input in lane 1's tree), +18.4 ps at TT and +24.3 ps at
 SS. The chip keeps the slice's margin when the data that it drives into an input arrives no earlier than
 the mean clock arrival at the slice's registers, from which the sign-off counted the minimum input delay
 of 0 ps. On the release 1.2 database that mean is 262.8 ps after the edge at the ``clk`` pin at SS,
 200.3 ps at TT and 165.0 ps at FF for the inputs on ``clk``, and 263.9, 202.9 and 167.7 ps for the
 AXI4-Lite inputs, which count from the ``cfg_clk`` registers in functional mode (own clock check, run
-record 024). The sign-off timed every input with a ``BUFx4`` driver, which the timing models leave out.
+record 024). On the 1.3 layout of run record 032 the means are 251.4, 189.8 and 154.8 ps for ``clk`` and
+256.5, 194.8 and 159.4 ps for ``cfg_clk`` (own port skew check). The sign-off timed every input with a
+``BUFx4`` driver, which the timing models leave out.
 
 Release 1.3 repairs hold by class of endpoint, with a margin for each class measured against the sign-off
-(specification, Hold plan), and with the library's hold cells in front of each endpoint's pin. It holds
-2,554 hold buffers (159.9 um2), against 15,265 (1,182.1 um2) in releases 1.1 and 1.2, and ``make signoff``
-fails above 4,500. ``make hold-buffers`` counts them by the class of endpoint that they serve, timed at SS
-and FF in both modes from the hand-off parasitics. A buffer that serves several classes (10 do) counts
+(specification, Hold plan), and with the library's hold cells in front of each endpoint's pin. Its
+layout of run record 032 holds 2,200 hold buffers (136.2 um2), against 15,265 (1,182.1 um2) in releases
+1.1 and 1.2, and ``make signoff`` fails above 4,500. ``make hold-buffers`` counts them by the class of endpoint that they serve, timed at SS
+and FF in both modes from the hand-off parasitics. A buffer that serves several classes (4 do) counts
 for the class of its endpoint with the least slack.
 
 .. list-table::
@@ -206,29 +208,29 @@ for the class of its endpoint with the least slack.
      - Endpoints served
      - 1.2 buffers
    * - scan links within a leaf
-     - 24
-     - 1.4
-     - 24
+     - 15
+     - 0.9
+     - 15
      - 12,091 for all scan inputs
    * - scan links across leaves
-     - 1,053
-     - 66.5
-     - 1,046
+     - 876
+     - 53.8
+     - 867
      -
    * - input port registers (with the chains' first scan inputs)
-     - 276
-     - 19.5
-     - 181
+     - 311
+     - 22.0
+     - 182
      - 222
    * - SRAM inputs
-     - 1,080
-     - 65.3
-     - 663
+     - 953
+     - 56.8
+     - 615
      - 2,636
    * - other registers
-     - 121
-     - 7.2
-     - 122
+     - 45
+     - 2.7
+     - 45
      - 316
 
 The count's own timing releases ``test_mode`` in both modes so that every gated register keeps its hold
@@ -236,16 +238,16 @@ check, and there its worst slacks can differ from the sign-off's by a few picose
 figures above are the ones that count.
 
 Each SRAM's clock pin sits on the branch net above the register leaves beside it, one buffer earlier than
-those registers. At SS the SRAM clocks arrive 26.4 to 0.7 ps before the mean register arrival, and at FF
-15.1 ps before to 8.4 ps after it (own clock check, run record 029). The write paths keep +38.6 ps of
-setup at SS, and the read paths at least +157.7 ps of hold at FF.
+those registers. At SS the SRAM clocks arrive 31.8 to 12.0 ps before the mean register arrival, and at FF
+16.5 to 2.5 ps before it (own clock check, run record 032). Every path, the SRAM write paths among them,
+keeps at least +54.6 ps of setup at SS there, and every SRAM input at least +15.6 ps of hold at FF.
 
 Spare cells
 -----------
 
-The slice holds 36 sets of spare cells for metal-only changes, 468 cells, in every unit's area (three in
-each lane, five in the aux tree builder and the emitter, three in the header writer and the reverse unit,
-one in each other unit). A set has one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+The slice holds 35 sets of spare cells for metal-only changes, 455 cells, in every unit's area (three in
+each lane, five in the aux tree builder and the emitter, three in the header writer, two in the reverse
+unit, one in each other unit; run record 032). A set has one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
 ``AND2x2``, ``OR2x2``, ``AND3x1``, ``AOI21x1``, ``OAI22x1``, ``AO32x1`` (the netlist's multiplexer),
 ``OA332x1`` and ``SDFHx1``, all of the LVT flavour, and a ``TIELOx1`` that ties every input of the set.
 The flip-flops are clocked by ``clk`` on the tree's leaves and stand off the scan chains. The cells are
@@ -256,9 +258,10 @@ from the tie net, connect them and its output, and route the changed nets; the s
 cells section gives how they are placed. The hand-off netlist carries them, and the Liberty views do not
 see them because nothing of theirs reaches a port.
 
-Release 1.2 used seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear. From release 1.3
-the clear is synthesized with the rest of the RTL, so all 36 sets are whole again: 468 spares, 36 of each
-kind and 36 tie cells.
+Release 1.2 held 36 sets and used seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear.
+From release 1.3 the clear is synthesized with the rest of the RTL, so every set is whole. The number of
+sets follows each unit's cell count (specification, Spare cells), and since the header mend the reverse
+unit has two.
 
 Hand-off views
 --------------

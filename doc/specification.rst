@@ -664,8 +664,8 @@ sees about the shift figure, and the margins come from the shift mode's spread (
 Spare cells
 -----------
 
-For metal-only changes the spares stage adds 36 sets of spare cells after global placement, 468 cells or
-about 0.5% of the cells. A set holds the netlist's most used cell of each kind, found by query, and a tie
+For metal-only changes the spares stage adds sets of spare cells after global placement, about 0.5% of
+the cells: 35 sets and 455 cells on the layout of run record 032 (36 and 468 in release 1.2). A set holds the netlist's most used cell of each kind, found by query, and a tie
 cell whose low output ties every input of the set. The kit has no multiplexer cell, and the netlist builds
 its multiplexers from AO cells, so the AO kind stands in for them.
 
@@ -688,8 +688,8 @@ its multiplexers from AO cells, so the AO kind stands in for them.
      - ``SDFHx1``, clock on ``clk``, data and scan inputs tied
 
 The sets are shared out by the units' named cells, at least one a unit: three for each lane, five for the
-aux tree builder and the emitter, three for the header writer and the reverse unit, and one for each other
-unit. Each set starts on one of its unit's own cells, taken at even steps in row order, and the legalizer
+aux tree builder and the emitter, three for the header writer, two for the reverse unit (three in release
+1.2), and one for each other unit. Each set starts on one of its unit's own cells, taken at even steps in row order, and the legalizer
 finds it free sites nearby with the padding of rule (b). The gates, tie cells and tie nets are
 ``dont_touch``. The flip-flops are not, because the clock tree builder must reach them, so they hang on
 the tree's leaves. They stand off the scan chains.
