@@ -51,19 +51,19 @@ netlists, and with mutants and coverage. The workload run gives the throughput f
      - Source
    * - cycles per meta-block, workload, 5 lanes
      - 28,707 (goal 36,000)
-     - bench ``workload``, sign-off run records 019 and 021
+     - bench ``workload``, sign-off run record 032
    * - cycles per meta-block, ``m_axis_tready`` low every third cycle
      - 28,706 (bound 36,000)
-     - bench ``backpressure``
+     - bench ``backpressure``, sign-off run record 032
    * - lines covered
-     - 99.5%
-     - sign-off run records 019 and 021
+     - 99.5% (2,558 of 2,571)
+     - sign-off run record 032
    * - branches covered
-     - 98.4%
-     - sign-off run records 019 and 021
+     - 98.5% (1,211 of 1,229)
+     - sign-off run record 032
    * - mutants caught
-     - 28 of 30, and 19 of 20 in control logic
-     - sign-off run records 019 and 021
+     - 28 of 30, and 20 of 20 in control logic
+     - sign-off run record 032
 
 ``tests/xprop`` is a short four-state simulation in which no control output may be unknown once both
 resets have ended, from an unknown start and from a random start.
@@ -270,13 +270,15 @@ their locked copies.
 
 The sign-off's function checks on the RTL of this release, run on their own, passed: bench 15 of 15
 items, coverage 99.49% of lines and 98.54% of branches, and mutants 28 of 30 caught in all and 20 of 20 in
-the control logic (run record 031). The two survivors are the header's ``info_seen_q`` bit and the
+the control logic (run record 031). The whole sign-off of its layout gave the same, with gatesim 24 of 24
+on both netlists and the rtl check proving every register, output and macro input (run record 032). The
+two survivors are the header's ``info_seen_q`` bit and the
 emitter's ``queue_count_q[3]`` of the table in Mutants that survive.
 
 The hold plan changes the netlist in three ways that the function checks see. Hold cells are buffers in
 front of endpoints, so equivalence is unchanged by them. The chains are ordered again after the tree, so
 the scan shift check, which traces every chain in the hand-off netlist and flushes a pattern through it,
-is what shows the new order works (32 chains, run records 027 and 029). The sign-off's equiv check and the
+is what shows the new order works (32 chains, run records 027, 029 and 032). The sign-off's equiv check and the
 project's own equivalence check, which proves the final netlist equal to the merged RTL with the hints of
 its own synthesis in one step, both hold ``scan_en`` at 0, where the order does not matter. That own check
 passed in about 75 s on the layout of run record 027, and writes its run time into its log since commit
