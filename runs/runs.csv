@@ -35,3 +35,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 030,2026-12-26,7100c03,5,signoff-partial,41.1,0.0,12.49,0,0,12674.5,84327,leaf clusters up to 40 sinks: 584 leaves and 676 clock buffers; --only power slack: 68.376 mW; --only clocks fails port_skew func SS 60.4 ps (at most 47.6); taken back
 031,2026-12-26,78d5882,5,signoff-partial,44.8,0.0,12.9,0,0,12593.5,83572,header mend for a uniform context map; model views with inputs timed one by one (model check passes SS TT FF on the 029 layout); leaf clusters of 40 with port registers moved to leaves near the mean: own port skew 23.2 ps at SS (30); --only power clocks slack electrical on the first such layout 68.382 mW; flow figures
 032,2026-12-26,812df63,5,signoff-record,54.6,0.0,11.48,0,0,12596.1,83632,make -k signoff --record from a clean clone: SIGNOFF PASS 29 passed; goals met (68.431 mW; 83632 cells; hold +11.484); own checks pass but the fill logic check (the entry buffers clock driver east of the channel; mended in 3f4d1da); 5606 s
+033,2026-12-26,c473a37,5,signoff-release,54.6,0.0,11.48,0,0,12596.1,83632,release 1.3: make -k signoff --release from a clean clone; SIGNOFF PASS (30 passed with lock and record); every own check passed (exit 0); same DEF as 032; 5612 s
