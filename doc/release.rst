@@ -1,8 +1,8 @@
 Release
 =======
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
 Release 1.3 is the design of release 1.2 laid out again on the same outline and pins, with most of the
 hold buffers of 1.1 and 1.2 taken back (specification, Layout flow, Hold plan). In it the ``ERROR_COUNT``
@@ -19,9 +19,14 @@ The plan's margins were measured on the 1.2 database (run record 026) and again 
 header for a uniform context map, which release 1.2 writes against RFC 7932, section 7.3 (specification,
 Meta-block header), and asks the tree builder for leaf clusters of up to 40 sinks, with the port registers
 moved to leaves near the mean arrival (specification, Hold plan), so that its clock tree draws less than
-1.2's. The whole sign-off with ``--record`` of commit 812df63 (run record 032) ended ``SIGNOFF PASS``
-with 29 checks: 83,632 cells, 12,596 um2, 2,200 hold buffers, 68.431 mW, setup +54.6 ps and hold
-+11.48 ps. No release run of 1.3 has been made, so 1.2 stays the release.
+1.2's. The whole sign-off with ``--record`` of commit 812df63 (run record 032) ended ``SIGNOFF PASS`` with 29
+checks, and its one failing own check, the fill logic check, counted the tree's driver of the entry
+buffers' clock pins and was mended in commit 3f4d1da. Release 1.3 is commit c473a37: ``make -k signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of it ended ``SIGNOFF PASS`` with 30 checks, the lock and
+record checks among them, and exit 0 with every own check passing (run record 033). Its database holds
+83,632 cells with 12,596 um2 and 2,200 hold buffers, draws 68.431 mW, and keeps setup +54.6 ps at SS and
+hold +11.48 ps at FF. To rebuild it, check out c473a37 and run ``make signoff`` (about an hour and a half
+at 8 threads); the database is ``build/flow/final.def`` (md5 5fc20d7f3d530267cdea878501683906).
 
 Release 1.2 and the releases before it carry the header's fault: with ``CONTEXT_MAP_LO`` and
 ``CONTEXT_MAP_HI`` at their reset value 0, or all 1, a decoder that checks RFC 7932, section 7.3 rejects
