@@ -154,20 +154,20 @@ gives it for each chain.
    * - Chains
      - Flip-flops
      - ``scan_out``
-   * - 3, 25
+   * - 23
      - 503
      - pattern as shifted in
-   * - 6, 9, 12, 15, 19, 22, 28, 31
+   * - 3, 7, 11, 15, 19, 27, 31
      - 503
      - pattern inverted
-   * - 1, 2, 18, 23, 24, 26, 27
+   * - 1, 22, 24
      - 502
      - pattern inverted
-   * - the other 15
+   * - the other 21
      - 502
      - pattern as shifted in
 
-The figures are those of the scan shift check on the hand-off netlist of run record 027's layout. The flow
+The figures are those of the scan shift check on the hand-off netlist of release 1.3 (run record 033). The flow
 stitches the chains by location after the first placement, and orders each chain again by clock leaf once
 the tree is built (specification, Hold plan). It writes each chain's length and ends to its scan report,
 and the scan shift check of ``make signoff`` traces every chain in the hand-off netlist and flushes a
