@@ -69,7 +69,7 @@ module bshe_cfg (
 
   // write channel
   assign write_accept = s_axil_awvalid && s_axil_wvalid && !s_axil_awready && !s_axil_bvalid;
-  assign write_done = s_axil_awready;
+  assign write_done = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
   assign write_index = s_axil_awaddr[7:2];
   assign write_mapped = s_axil_awaddr[1:0] == 2'd0 && write_index <= ERROR_COUNT;
 
@@ -155,7 +155,7 @@ module bshe_cfg (
 
   // read channel
   assign read_accept = s_axil_arvalid && !s_axil_arready && !s_axil_rvalid;
-  assign read_done = s_axil_arready;
+  assign read_done = s_axil_arready && s_axil_arvalid;
   assign read_index = s_axil_araddr[7:2];
   assign read_mapped = s_axil_araddr[1:0] == 2'd0 && read_index <= ERROR_COUNT;
 
