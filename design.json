@@ -65,7 +65,7 @@
       "+test=malformed,clear,clear_traffic,clear_edges,clear_reads,clear_first,clear_reset +seed=6",
       "+test=modes",
       "+test=reset_core +seed=3",
-      "+test=reset_bus +seed=4",
+      "+test=reset_bus,reset_abandon +seed=4",
       "+test=reset_both +seed=5"
     ]
   },

@@ -276,6 +276,14 @@ module bshe_tb;
   int bus_reset_length = 3;
   bit bus_reset_keep = 1'b0;
 
+  // a transfer dropped by the master at the first edge of an AXI4-Lite reset
+  bit abandon_lines = 1'b0;
+  logic [7:0] abandon_awaddr = '0;
+  logic [31:0] abandon_wdata = '0;
+  logic [3:0] abandon_wstrb = '0;
+  logic [7:0] abandon_araddr = '0;
+  longint release_edge = Never;
+
   // AXI4-Lite master
   channel_state_t write_state = ChanIdle;
   channel_state_t read_state = ChanIdle;
@@ -625,6 +633,7 @@ module bshe_tb;
     if (scribble && !scribbled[in_block] && in_ptr == entry_first[in_block] + 1) return 1'b0;
     if (trial_target() >= 0) return trial_open;
     if (in_ptr == entry_first[in_block]) begin
+      if (in_block == hold_block && cycle + 1 == release_edge) return 1'b1;
       if (in_block == hold_block || !bus_settled()) return 1'b0;
       if (!config_matches(in_block)) return 1'b0;
     end
@@ -750,6 +759,15 @@ module bshe_tb;
       s_axil_bready = 1'b0;
       s_axil_arvalid = 1'b0;
       s_axil_rready = 1'b0;
+
+      // In reset only the valids must be low, so the master may leave any address and data on the lines.
+      if (abandon_lines) begin
+        s_axil_awaddr = abandon_awaddr;
+        s_axil_wdata = abandon_wdata;
+        s_axil_wstrb = abandon_wstrb;
+        s_axil_araddr = abandon_araddr;
+        abandon_lines = 1'b0;
+      end
       return;
     end
     active = !bus_low[0];
@@ -1833,6 +1851,99 @@ module bshe_tb;
     check_idle();
   endtask
 
+  // A write to LIT_SWITCH_COST and a read, both accepted at one edge, which the master drops when it goes
+  // into reset in the next cycle, so that the first edge that samples s_axil_aresetn low sees awready,
+  // wready and arready high with every valid low. The lines then show another address and data. With
+  // send_block set, the held meta-block's first entry is accepted at that edge.
+  task automatic abandon_at_reset(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  input bit send_block, output int count_before, output int count_after);
+    int write_ticket;
+    int read_ticket;
+    longint reset_edge;
+    logic [31:0] value;
+    logic [1:0] resp;
+    wait (write_head == write_tail && read_head == read_tail && !config_writing);
+    wait_cycles(8);
+    if (hold_block >= 0 && !config_matches(hold_block))
+      fail($sformatf("meta-block %0d is held with registers other than its own", hold_block));
+    bus_read(AddrErrorCount, value, resp);
+    if (resp != RespOkay) fail("ERROR_COUNT read ahead of the AXI4-Lite reset answered an error");
+    count_before = int'(value);
+
+    wait_axil_edge();
+    abandon_awaddr = address;
+    abandon_wdata = data;
+    abandon_wstrb = strobe;
+    abandon_araddr = AddrErrorCount;
+    abandon_lines = 1'b1;
+    watched_edge = Never;
+    clear_bus_offset = 0;
+    bus_reset_keep = 1'b0;
+    write_ticket = write_push(AddrLitSwitchCost, 32'h0000_0040, 4'hF, 1'b0);
+    read_ticket = read_push(AddrContextMode);
+    watched_write = write_ticket;
+
+    // awready shows the edge two clk edges ahead, at which the reset is first sampled
+    wait (watched_edge != Never);
+    reset_edge = watched_edge;
+    if (!s_axil_arready) fail("the read was not accepted at the edge that accepted the write");
+    if (send_block) release_edge = reset_edge;
+    wait (write_head > write_ticket && read_head > read_ticket);
+    @(posedge clk);
+    clear_bus_offset = -1;
+    if (!write_lost_q[write_ticket%QueueSize] || !read_lost_q[read_ticket%QueueSize])
+      fail("a transfer dropped at the AXI4-Lite reset was answered");
+    wait_bus_reset_done();
+    if (bus_reset_edge != reset_edge)
+      fail($sformatf("s_axil_aresetn first sampled low at edge %0d, %0d planned with awready high there",
+                     bus_reset_edge, reset_edge));
+    if (send_block) begin
+      if (first_entry_edge[hold_block] != reset_edge)
+        fail($sformatf("first entry of meta-block %0d taken at edge %0d, %0d planned", hold_block,
+                       first_entry_edge[hold_block], reset_edge));
+      hold_block = -1;
+      release_edge = Never;
+    end
+
+    // no response to the dropped read may follow, which sample_bus checks in every cycle
+    bus_read(AddrErrorCount, value, resp);
+    if (resp != RespOkay) fail("ERROR_COUNT read after the AXI4-Lite reset answered an error");
+    count_after = int'(value);
+    $display("write dropped at the AXI4-Lite reset edge %0d with 0x%02h on awaddr: ERROR_COUNT %0d before, %0d after",
+             reset_edge, address, count_before, count_after);
+  endtask
+
+  // A miss in the first part is reported at the end, so that one run shows both parts.
+  task automatic run_reset_abandon();
+    int count_before;
+    int count_after;
+    bit missed;
+    if (block_count != 2 || !empty_block[0] || error_mem[0] != 1 || empty_block[1] ||
+        block_config(1, 4) == ResetValue[4])
+      fail("the case must hold a lone command A, then a meta-block with CONTEXT_MODE apart from its reset value");
+    hold_block = 1;
+    feeding = 1'b1;
+    wait (in_block > 0);
+    wait_cycles(64);
+    read_expect(AddrErrorCount, 32'h1, RespOkay);
+
+    // ERROR_COUNT on the address lines
+    abandon_at_reset(AddrErrorCount, 32'h0000_0040, 4'hF, 1'b0, count_before, count_after);
+    missed = count_after != count_before;
+    if (missed)
+      $display("ERROR_COUNT reads %0d after a write dropped at the reset edge, %0d expected", count_after, count_before);
+    while (write_head != write_tail || config_writing || !config_matches(1)) @(posedge clk);
+    check_config_registers();
+
+    // CONTEXT_MODE = 0 on the lines, with the held meta-block's first entry at the same edge
+    abandon_at_reset(AddrContextMode, 32'h0, 4'hF, 1'b1, count_before, count_after);
+    if (count_after != count_before)
+      fail($sformatf("ERROR_COUNT reads %0d after the AXI4-Lite reset, %0d before it", count_after, count_before));
+    wait_case_done();
+    if (missed) fail("a write dropped at the first edge of an AXI4-Lite reset changed ERROR_COUNT");
+    check_idle();
+  endtask
+
   // ERROR_COUNT clears
 
   function automatic bit encoder_idle(int block, longint closing);
@@ -2405,6 +2516,12 @@ module bshe_tb;
     bus_reset_cycle = Never;
     bus_reset_length = 3;
     bus_reset_keep = 1'b0;
+    abandon_lines = 1'b0;
+    abandon_awaddr = '0;
+    abandon_wdata = '0;
+    abandon_wstrb = '0;
+    abandon_araddr = '0;
+    release_edge = Never;
 
     // AXI4-Lite master
     write_state = ChanIdle;
@@ -2484,6 +2601,7 @@ module bshe_tb;
       "reset_core": run_reset_core();
       "reset_bus": run_reset_bus();
       "reset_both": run_reset_both();
+      "reset_abandon": run_reset_abandon();
       default: fail({"unknown test ", test_name});
     endcase
     if (feeding) $display("%0d words in %0d meta-blocks checked, %0d cycles", word_count, block_count, cycle);
