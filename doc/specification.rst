@@ -620,7 +620,10 @@ it turns off (design review, item H5).
 SRAM inputs. The SRAM views ask 50 ps of hold at every corner, and in 1.2 the SRAM clocks arrived 15.3 ps
 after their launching registers at FF on average. The clock tree stage moves each SRAM's clock pin from its
 own leaf buffer up onto the branch net that drives it and removes that buffer, so that the SRAM is clocked
-one buffer earlier than the registers beside it. On the layout of run record 029 the SRAM clocks arrive
+one buffer earlier than the registers beside it. The tree builder can also hang a lane memory's leaf buffer
+at the head of its gated tree, beside branch buffers and no register leaf. The stage then puts the clock
+pin on the branch net below that head whose driver lies nearest to the SRAM, which gives the same offset.
+Any other shape stops the stage. On the layout of run record 029 the SRAM clocks arrive
 26.4 to 0.7 ps before the registers' mean arrival at SS, and 15.1 ps before to 8.4 ps after it at FF, where
 the lane 2 memory's branch is itself late. The SRAM write paths then keep +38.6 ps of setup at SS, the
 layout's worst setup (+108.4 ps in 1.2), and the read paths, which launch that much earlier, keep at least

@@ -28,16 +28,12 @@ detailed_placement
 # The tree builder gives each SRAM a leaf buffer of its own beside the register leaves of one branch. Each SRAM's
 # clock pin then moves up onto that branch net and its leaf buffer goes, so that the SRAM is clocked one buffer
 # earlier than the registers of its branch. That offset buys the hold time of the SRAM's inputs, whose typical
-# view asks 50 ps at every corner, and costs the same on the setup of its inputs at SS (hold plan). Any other
-# tree shape stops the stage.
-set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-set sram_report [open $report_dir/cts_sram_clocks.txt w]
-foreach inst $srams {
-    set clock_pin [$inst findITerm clk]
-    set leaf [$clock_pin getNet]
-    set driver [[$leaf getFirstOutput] getInst]
-    set branch [[$driver findITerm A] getNet]
-    set register_leaves 0
+# view asks 50 ps at every corner, and costs the same on the setup of its inputs at SS (hold plan). Where the
+# builder hangs the leaf buffer at the head of a gated tree instead, beside branch buffers only, the pin goes
+# onto the branch net below that head whose driver is nearest to the SRAM, for the same offset. Any other tree
+# shape stops the stage.
+proc register_leaves_beside {branch driver} {
+    set count 0
     foreach iterm [$branch getITerms] {
         set sibling [$iterm getInst]
         if {[$iterm isOutputSignal] || $sibling eq $driver} continue
@@ -45,17 +41,57 @@ foreach inst $srams {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
             foreach load [[$output getNet] getITerms] {
                 if {[[$load getInst] findITerm SI] ne "NULL"} {
-                    incr register_leaves
+                    incr count
                     break
                 }
             }
         }
     }
-    if {[llength [$leaf getITerms]] != 2 || [$branch getName] eq "clk" || $register_leaves == 0} {
+    return $count
+}
+
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set sram_report [open $report_dir/cts_sram_clocks.txt w]
+foreach inst $srams {
+    set clock_pin [$inst findITerm clk]
+    set leaf [$clock_pin getNet]
+    set driver [[$leaf getFirstOutput] getInst]
+    set branch [[$driver findITerm A] getNet]
+    if {[llength [$leaf getITerms]] != 2 || [$branch getName] eq "clk"} {
         error "cts: [$inst getName] is not on a leaf buffer of its own under the register tree"
     }
-    puts $sram_report [format "%s branch %s register_leaves_beside %d leaf_buffer_removed %s" [$inst getName] \
-        [$branch getName] $register_leaves [$driver getName]]
+    set register_leaves [register_leaves_beside $branch $driver]
+    set head ""
+    if {$register_leaves == 0} {
+        set head [$branch getName]
+        set sram_pin_box [$clock_pin getBBox]
+        set pin_x [expr {([$sram_pin_box xMin] + [$sram_pin_box xMax]) / 2}]
+        set pin_y [expr {([$sram_pin_box yMin] + [$sram_pin_box yMax]) / 2}]
+        set nearest ""
+        foreach iterm [$branch getITerms] {
+            set sibling [$iterm getInst]
+            if {[$iterm isOutputSignal] || $sibling eq $driver} continue
+            set output [$sibling findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set below [$output getNet]
+            if {[register_leaves_beside $below ""] == 0} continue
+            set box [$sibling getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $below
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "cts: [$inst getName] is not on a leaf buffer of its own under the register tree"
+        }
+        set branch $nearest
+        set register_leaves [register_leaves_beside $branch ""]
+    }
+    puts $sram_report [format "%s branch %s register_leaves_beside %d leaf_buffer_removed %s moved_from_head %s" \
+        [$inst getName] [$branch getName] $register_leaves [$driver getName] [expr {$head eq "" ? "-" : $head}]]
     $clock_pin disconnect
     $clock_pin connect $branch
     odb::dbInst_destroy $driver
