@@ -650,10 +650,12 @@ from which the port budgets count: four input stream registers arrived 60 ps aft
 030), and the port registers must stay within 30 ps of it. So once the tree is built, every register on a
 port path that lies more than 12 ps from the mean at SS, by the placement estimate, moves its clock pin to
 a leaf net within 30 um whose registers arrive within those 12 ps, the nearest to the mean with 0.3 ps
-counted for each micron of distance. A leaf takes at most four such registers, and a register moves only
-between leaves under the same clock gate. A late register that no leaf serves gets a ``BUFx4`` leaf buffer
-of its own, with the others of its leaf, on the net that drives its leaf buffer, because a buffer with a
-few sinks close by arrives earlier than one with forty. The stage lists every move in
+counted for each micron of distance. A leaf takes at most eight such registers, and a register moves only
+between leaves under the same clock gate. A late register that no leaf serves gets a ``BUFx12f`` leaf
+buffer of its own, with the others of its leaf, on the net that drives its leaf buffer, because a buffer
+with a few sinks close by arrives earlier than one with forty. The branch nets can carry edges of 110 ps
+at SS even beside their drivers, and into such an edge a ``BUFx12f`` with 16 registers is about 20 ps
+faster than a ``BUFx4`` (run record 034). The stage lists every move in
 ``cts_port_clocks.txt``, and the project's port skew check holds each port register within 30 ps of the
 mean at every corner and mode on the final database.
 

@@ -80,8 +80,8 @@ set clock_leaf_sinks 40
 set port_clock_band 12
 set port_clock_reach 30
 set port_clock_wire_ps 0.3
-set port_clock_most_added 4
-set port_clock_buffer BUFx4_ASAP7_75t_L
+set port_clock_most_added 8
+set port_clock_buffer BUFx12f_ASAP7_75t_L
 
 # hold repair by endpoint class (specification, Hold plan)
 # The library's hold cells with their delay at FF (the lesser of rise and fall) and at SS (the greater), in ps,
