@@ -36,3 +36,7 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 031,2026-12-26,78d5882,5,signoff-partial,44.8,0.0,12.9,0,0,12593.5,83572,header mend for a uniform context map; model views with inputs timed one by one (model check passes SS TT FF on the 029 layout); leaf clusters of 40 with port registers moved to leaves near the mean: own port skew 23.2 ps at SS (30); --only power clocks slack electrical on the first such layout 68.382 mW; flow figures
 032,2026-12-26,812df63,5,signoff-record,54.6,0.0,11.48,0,0,12596.1,83632,make -k signoff --record from a clean clone: SIGNOFF PASS 29 passed; goals met (68.431 mW; 83632 cells; hold +11.484); own checks pass but the fill logic check (the entry buffers clock driver east of the channel; mended in 3f4d1da); 5606 s
 033,2026-12-26,c473a37,5,signoff-release,54.6,0.0,11.48,0,0,12596.1,83632,release 1.3: make -k signoff --release from a clean clone; SIGNOFF PASS (30 passed with lock and record); every own check passed (exit 0); same DEF as 032; 5612 s
+034,2026-12-26,0c98cc0,5,cts,,,,,,,,AXI4-Lite handshake mend; the clock tree stage stopped: lane 0 1 4 memory leaves at the head of their gated trees (mended in eb5d3e7)
+034,2026-12-26,eb5d3e7,5,signoff-partial,54.9,0.0,10.76,0,0,12651.4,83957,--only power clocks slack passed (68.124 mW); own port skew check fails at SS: 39.6 ps (30) on 30 output stream registers behind BUFx4 port clock buffers
+034,2026-12-26,eb5d3e7,5,signoff-partial,42.5,0.0,10.54,0,0,12622.6,84123,port clock buffer BUFx12f: own port skew 19.0 ps SS 9.0 FF; 68.143 mW
+034,2026-12-26,4ea2723,5,signoff-partial,42.6,0.0,11.15,0,0,12601.6,83926,BUFx12f and up to eight moves a leaf (19 buffered): own port skew 14.6 ps SS 7.7 FF; 68.083 mW; chosen
