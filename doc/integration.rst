@@ -128,14 +128,14 @@ Power
 The slice's supply pins are its M8 and M9 straps of ``VDD`` and ``VSS`` (table above). The chip must
 feed each M9 strap where an M8 strap of the same net crosses it: 198 points on ``VDD`` and 170 on
 ``VSS``, which are the sources that the sign-off's drop analysis takes. From those points the slice's
-own static drop is 1.81% on ``VDD`` and 1.86% on ``VSS`` on the release 1.2 database (run record 024,
-as on 1.1 in run record 021;
-1.78% and 1.82% on 1.0, run record 017), with the requirements' SRAM
+own static drop is 1.77% on ``VDD`` and 1.82% on ``VSS`` on the release 1.4 database (run record 035;
+1.75% and 1.80% on 1.3 in run record 033, 1.81% and 1.86% on 1.2 in run record 024, and 1.78% and 1.82%
+on 1.0 in run record 017), with the requirements' SRAM
 power of 1.8 mW for each 256x128, 2.0 mW for each 2048x39 and 0.4 mW for the 64x28. These figures are
 estimates, because the SRAMs have typical views only.
 
 The requirements allow 2% of drop per rail across the levels, since the drops add. The chip's grid
-therefore has 0.19% on ``VDD`` and 0.14% on ``VSS`` left between its bumps and those points. A chip
+therefore has 0.23% on ``VDD`` and 0.18% on ``VSS`` left between its bumps and those points. A chip
 that cannot meet that must feed the slice from more points or take the question back to the slice's
 grid, whose M8 and M9 pitch sets the slice's share.
 
@@ -154,24 +154,25 @@ gives it for each chain.
    * - Chains
      - Flip-flops
      - ``scan_out``
-   * - 23
+   * - 31
      - 503
      - pattern as shifted in
-   * - 3, 7, 11, 15, 19, 27, 31
+   * - 4, 9, 13, 18, 22, 27
      - 503
      - pattern inverted
-   * - 1, 22, 24
+   * - 5, 19, 21
      - 502
      - pattern inverted
-   * - the other 21
+   * - the other 22
      - 502
      - pattern as shifted in
 
-The figures are those of the scan shift check on the hand-off netlist of release 1.3 (run record 033). The flow
+The figures are those of the scan shift check on the hand-off netlist of release 1.4 (run record 035). The flow
 stitches the chains by location after the first placement, and orders each chain again by clock leaf once
 the tree is built (specification, Hold plan). It writes each chain's length and ends to its scan report,
 and the scan shift check of ``make signoff`` traces every chain in the hand-off netlist and flushes a
-pattern through all of them. Releases up to 1.2 had chains of 502 to 504 flip-flops in another order.
+pattern through all of them. Each layout orders the chains anew, so the table holds for release 1.4 only. Releases up to 1.2 had
+chains of 502 to 504 flip-flops.
 Shift at up to 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
 every clock gate open, including the one that makes ``cfg_clk``. The shift models ``bshe_shift_SS.lib``
 and ``bshe_shift_FF.lib`` time the chains through the slice.
@@ -181,55 +182,63 @@ Hold margins
 
 The slice keeps its own hold margin, because flat timing of a chip with such slices has read hold 4 to 6 ps
 worse than the block alone. Every endpoint has at least +10 ps in both modes and at every corner, which
-the sign-off configuration holds as a goal on ``hold_slack_ns``. On the 1.3 layout of run record 032 the
-worst is +11.48 ps at FF in both modes (a scan input in lane 1's tree), +18.4 ps at TT and +24.3 ps at
-SS. The chip keeps the slice's margin when the data that it drives into an input arrives no earlier than
+the sign-off configuration holds as a goal on ``hold_slack_ns``. On the 1.4 layout of run record 035 the
+worst is +11.15 ps at FF in both modes (a scan link into the sequencer), +16.6 ps at TT and
++25.7 ps at SS (1.3: +11.48, +18.4 and +24.3 ps). The chip keeps the slice's margin when the data that it drives into an input arrives no earlier than
 the mean clock arrival at the slice's registers, from which the sign-off counted the minimum input delay
 of 0 ps. On the release 1.2 database that mean is 262.8 ps after the edge at the ``clk`` pin at SS,
 200.3 ps at TT and 165.0 ps at FF for the inputs on ``clk``, and 263.9, 202.9 and 167.7 ps for the
 AXI4-Lite inputs, which count from the ``cfg_clk`` registers in functional mode (own clock check, run
 record 024). On the 1.3 layout of run record 032 the means are 251.4, 189.8 and 154.8 ps for ``clk`` and
-256.5, 194.8 and 159.4 ps for ``cfg_clk`` (own port skew check). The sign-off timed every input with a
-``BUFx4`` driver, which the timing models leave out.
+256.5, 194.8 and 159.4 ps for ``cfg_clk``, and on the 1.4 layout of run record 035 271.9, 206.4 and
+168.9 ps for ``clk`` and 272.3, 206.6 and 169.0 ps for ``cfg_clk`` (own port skew check). Every port
+register of 1.4 lies within 14.6 ps of its mean at SS, 8.2 ps at TT and 7.7 ps at FF. The sign-off timed
+every input with a ``BUFx4`` driver, which the timing models leave out.
 
-Release 1.3 repairs hold by class of endpoint, with a margin for each class measured against the sign-off
-(specification, Hold plan), and with the library's hold cells in front of each endpoint's pin. Its
-layout of run record 032 holds 2,200 hold buffers (136.2 um2), against 15,265 (1,182.1 um2) in releases
-1.1 and 1.2, and ``make signoff`` fails above 4,500. ``make hold-buffers`` counts them by the class of endpoint that they serve, timed at SS
-and FF in both modes from the hand-off parasitics. A buffer that serves several classes (4 do) counts
+From release 1.3 hold is repaired by class of endpoint, with a margin for each class measured against the
+sign-off (specification, Hold plan), and with the library's hold cells in front of each endpoint's pin.
+The layout of release 1.4 (run record 035) holds 2,486 hold buffers (155.3 um2), against 2,200 (136.2 um2)
+in 1.3 and 15,265 (1,182.1 um2) in releases 1.1 and 1.2, and ``make signoff`` fails above 4,500. ``make hold-buffers`` counts them by the class of endpoint that they serve, timed at SS
+and FF in both modes from the hand-off parasitics. A buffer that serves several classes (12 do) counts
 for the class of its endpoint with the least slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Hold buffers, 1.3
+     - Hold buffers, 1.4
      - Area (um2)
      - Endpoints served
+     - 1.3 buffers
      - 1.2 buffers
    * - scan links within a leaf
-     - 15
-     - 0.9
+     - 21
+     - 1.2
+     - 21
      - 15
      - 12,091 for all scan inputs
    * - scan links across leaves
+     - 995
+     - 61.9
+     - 978
      - 876
-     - 53.8
-     - 867
      -
    * - input port registers (with the chains' first scan inputs)
+     - 293
+     - 21.7
+     - 187
      - 311
-     - 22.0
-     - 182
      - 222
    * - SRAM inputs
+     - 1,062
+     - 63.6
+     - 665
      - 953
-     - 56.8
-     - 615
      - 2,636
    * - other registers
-     - 45
-     - 2.7
+     - 115
+     - 6.9
+     - 103
      - 45
      - 316
 
@@ -238,16 +247,17 @@ check, and there its worst slacks can differ from the sign-off's by a few picose
 figures above are the ones that count.
 
 Each SRAM's clock pin sits on the branch net above the register leaves beside it, one buffer earlier than
-those registers. At SS the SRAM clocks arrive 31.8 to 12.0 ps before the mean register arrival, and at FF
-16.5 to 2.5 ps before it (own clock check, run record 032). Every path, the SRAM write paths among them,
-keeps at least +54.6 ps of setup at SS there, and every SRAM input at least +15.6 ps of hold at FF.
+those registers. At SS the SRAM clocks arrive 20.1 to 5.0 ps before the mean register arrival, and at FF
+14.1 to 2.5 ps before it (own clock check, run record 035; 31.8 to 12.0 and 16.5 to 2.5 ps in 1.3).
+Every path, the SRAM write paths among them, keeps at least +42.6 ps of setup at SS there, and every SRAM
+input at least +16.2 ps of hold at FF (own hold buffer count, run record 035).
 
 Spare cells
 -----------
 
-The slice holds 35 sets of spare cells for metal-only changes, 455 cells, in every unit's area (three in
-each lane, five in the aux tree builder and the emitter, three in the header writer, two in the reverse
-unit, one in each other unit; run record 032). A set has one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+The slice holds 36 sets of spare cells for metal-only changes, 468 cells, in every unit's area (three in
+each lane, the header writer and the reverse unit, five in the aux tree builder and the emitter, one in
+each other unit; run record 035). A set has one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
 ``AND2x2``, ``OR2x2``, ``AND3x1``, ``AOI21x1``, ``OAI22x1``, ``AO32x1`` (the netlist's multiplexer),
 ``OA332x1`` and ``SDFHx1``, all of the LVT flavour, and a ``TIELOx1`` that ties every input of the set.
 The flip-flops are clocked by ``clk`` on the tree's leaves and stand off the scan chains. The cells are
@@ -260,8 +270,8 @@ see them because nothing of theirs reaches a port.
 
 Release 1.2 held 36 sets and used seven spares of the set in ``u_cfg`` for the ``ERROR_COUNT`` clear.
 From release 1.3 the clear is synthesized with the rest of the RTL, so every set is whole. The number of
-sets follows each unit's cell count (specification, Spare cells), and since the header mend the reverse
-unit has two.
+sets follows each unit's cell count (specification, Spare cells). In 1.4 the reverse unit has three sets, one
+more than in 1.3.
 
 Hand-off views
 --------------

@@ -1,6 +1,34 @@
 Release
 =======
 
+Release 1.4
+-----------
+
+Release 1.4 mends the AXI4-Lite handshake. Release 1.3 and the releases before it take a write as
+complete whenever ``awready`` is high, and a read whenever ``arready`` is high. A master that drops
+``awvalid`` and ``wvalid`` as its reset begins, as the AMBA AXI protocol specification requires in section
+A3.1.2, therefore still has its write carried out at the first edge that samples ``s_axil_aresetn`` low,
+from whatever the address and data lines show there. A write to ``ERROR_COUNT`` there clears the count,
+and one to ``CONTEXT_MODE`` changes the mode of a meta-block whose first entry is accepted at that edge.
+Release 1.4 completes a write only at an edge where ``awvalid``, ``wvalid``, ``awready`` and ``wready``
+are all high, and a read where ``arvalid`` and ``arready`` are (interface page, Access rules), and the
+bench run ``reset_abandon`` shows both cases. Nothing else in the RTL changed.
+
+The new netlist was laid out with the flow of 1.3 on the outline and pins of 1.2, with two changes that its
+placement called for (run record 034). The clock tree stage takes an SRAM leaf that the tree builder hangs
+at the head of a gated tree onto the nearest branch net below it, and the port registers that no nearby
+leaf serves get ``BUFx12f`` leaf buffers, with up to eight moves onto each leaf, so that they stay within
+30 ps of the mean clock arrival (specification, Hold plan). Release 1.4 is commit 772c430: ``make -k
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it ended ``SIGNOFF PASS`` with 30 checks, the
+lock and record checks among them, and exit 0 with every own check passing (run record 035). Its database
+holds 83,987 cells with 12,604 um2 and 2,486 hold buffers, draws 68.083 mW, and keeps setup +42.6 ps at
+SS and hold +11.15 ps at FF. To rebuild it, check out 772c430 and run ``make signoff``; the database is
+``build/flow/final.def`` (md5 ec46cee57631db8a113b511d4a3f8b5e).
+
+Release 1.3 and the releases before it carry the handshake fault. It shows only where the bus reset
+begins in the cycle in which ``awready`` is high, so that the first edge that samples it low meets a
+write that the master has dropped.
+
 Release 1.3
 -----------
 

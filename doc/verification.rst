@@ -259,6 +259,26 @@ them (task ``div_step_reset``); the bad mutant ``div_steps_eleven`` fails as it 
 The divider's reset). The four-state reset check passes on the patched RTL, and the scan shift check
 on the ECO netlist, with the ECO's chain report and its list of used spares.
 
+Release 1.4
+-----------
+
+Release 1.4 mends the AXI4-Lite handshake. A write completes only at an edge where ``awvalid``,
+``wvalid``, ``awready`` and ``wready`` are all high, and a read where ``arvalid`` and ``arready`` are,
+so a transfer that the master drops as its reset begins is not carried out (interface page, Access
+rules). The bench run ``reset_abandon`` drops a write and a read at the first edge that samples
+``s_axil_aresetn`` low, with ``ERROR_COUNT`` on the address lines and then ``CONTEXT_MODE`` with data 0.
+Both parts failed on the RTL of release 1.3 and pass on the mended RTL (run record 034). Its read part
+passes on both, since the reset clears ``rvalid`` at that edge, so the read channel's mend is covered
+only by the bench's check that no read is answered that was not accepted. The run joins ``reset_bus``,
+because the sign-off takes at most twelve bench runs.
+
+The sign-off's function checks on the mended RTL, run on their own, passed with the figures of release
+1.3: bench 15 of 15 items, coverage 99.49% of lines and 98.54% of branches, and mutants 28 of 30 in all
+and 20 of 20 in the control logic, with the same two survivors (run record 034). The release run of its
+layout gave the same, with gatesim 24 of 24 on both netlists and the rtl check proving every register,
+output and macro input (run record 035). ``make mutant-proofs`` on this RTL ended as on 1.3, with
+``tree_kind_ntrees`` undecided in its 900 s and the other nineteen tasks as they must end.
+
 Release 1.3
 -----------
 
@@ -295,6 +315,8 @@ Weaknesses
   clears the count anyway. Those runs fail on 1.1 in their ``s_axil_aresetn`` parts.
 - The counting edge of a meta-block that waits for the encoder is not seen at the ports, so
   ``clear_traffic`` checks it against bounds only.
+- The read channel's half of the release 1.4 mend changes nothing at the ports, because the AXI4-Lite
+  reset clears ``rvalid`` at the edge where a dropped read would complete. No run fails without it.
 
 - The emitter's mutant of the release draw survives. Its proofs cover the emitter up to the first stall
   on an empty put, and the copy's output registers. That its words stay the same rests on the bench and

@@ -40,3 +40,4 @@ run,date,commit,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 034,2026-12-26,eb5d3e7,5,signoff-partial,54.9,0.0,10.76,0,0,12651.4,83957,--only power clocks slack passed (68.124 mW); own port skew check fails at SS: 39.6 ps (30) on 30 output stream registers behind BUFx4 port clock buffers
 034,2026-12-26,eb5d3e7,5,signoff-partial,42.5,0.0,10.54,0,0,12622.6,84123,port clock buffer BUFx12f: own port skew 19.0 ps SS 9.0 FF; 68.143 mW
 034,2026-12-26,4ea2723,5,signoff-partial,42.6,0.0,11.15,0,0,12601.6,83926,BUFx12f and up to eight moves a leaf (19 buffered): own port skew 14.6 ps SS 7.7 FF; 68.083 mW; chosen
+035,2026-12-26,772c430,5,signoff-release,42.6,0.0,11.15,0,0,12604.3,83987,release 1.4: make -k signoff --release from a clean clone; SIGNOFF PASS (30 passed with lock and record); every own check passed (exit 0); same DEF as the chosen layout of 034; 6536 s
