@@ -313,9 +313,9 @@ the next cycle at the earliest and is held until ``bready``. A read is accepted 
      - The meta-block keeps the old value. The new one is used from the next meta-block.
 
 A write completes at the ``clk`` edge at which ``awvalid``, ``wvalid``, ``awready`` and ``wready`` are
-sampled high, and the register takes the new value at that edge. The block copies the configuration registers for a
-meta-block at the edge after the one that accepts its first entry, so the copy sees every write
-completed up to and including the accepting edge. Because ``cfg_clk`` rises at every second ``clk``
+sampled high, and the register takes the new value at that edge. The block copies the configuration
+registers for a meta-block at the edge after the one that accepts its first entry, so the copy sees every
+write completed up to and including the accepting edge. Because ``cfg_clk`` rises at every second ``clk``
 edge, a write can complete one edge before, at, or one edge after the accepting edge.
 
 Resets
@@ -347,8 +347,9 @@ keeps running and keeps its phase through either reset.
        keep their values, including a write that completes at the first such edge (one whose ``awvalid``
        and ``wvalid`` are still high there), so a meta-block whose first entry is accepted at that first
        edge or at the ``clk`` edge after it uses those values. A write whose ``awvalid`` and ``wvalid``
-       are low at that edge does not complete, even with ``awready`` and ``wready`` high. A meta-block in progress keeps its snapshot. ``ERROR_COUNT`` is not touched, and a clear
-       already started completes.
+       are low at that edge does not complete, even with ``awready`` and ``wready`` high. A meta-block in
+       progress keeps its snapshot. ``ERROR_COUNT`` is not touched, and a clear already started
+       completes.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low in every ``cfg_clk``
        cycle that starts at an edge that samples it low, and in the cycle that starts at the first edge
        that samples it high.
